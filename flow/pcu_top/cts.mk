@@ -1,8 +1,8 @@
 # Clock tree settings of the top
 
-# Clock wires are estimated on M5. The tree builder takes each slice's
-# insertion delay from the clock-tree-path arcs of its Liberty view.
-export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/pre_cts.tcl
+# Clock wires are estimated on M5. The trunk is our own (clock_tree.tcl):
+# pre_cts.tcl places it and hands the tree builder the tap nets in CTS_ARGS.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 # Port budgets follow the built tree, so timing repair waits for the SDC to be
 # read again with the tree in place.

@@ -5,10 +5,16 @@
 # dropped SDC_FILE by this stage; PCU_SDC_FILE names the same file. New
 # buffers over a slice are moved into the channels before legalization.
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] .. common clock_leaves.tcl]
 pcu_move_clock_leaves 10
 pcu_top::clear_slices
 detailed_placement
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Tap balance
+pcu_clock_tree::balance
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(PCU_SDC_FILE)

@@ -1,0 +1,556 @@
+# Own clock trunk of the top
+#
+# The top's registers sit in thin strips and channels, where the tree
+# builder's H-tree left 400 ps of skew. We build the trunk by hand instead.
+# The registers of each strip are cut into groups along x, and each group gets
+# a tap buffer whose net the tree builder buffers locally. Two spines run from
+# the root buffer at the clk pin along the south strip, up the central channel
+# and along the middle channel and north strip: one feeds the register taps
+# through a delay chain, the other feeds one buffer beside each slice clock
+# pin. After the local trees are built, each tap and slice buffer gets a chain
+# of pad buffers that brings its arrival to a common target at both corners.
+source [file join [file dirname [info script]] geometry.tcl]
+
+namespace eval pcu_clock_tree {
+  variable root_cell BUFx4_ASAP7_75t_L
+  variable spine_cell BUFx12f_ASAP7_75t_L
+  variable tap_cell BUFx8_ASAP7_75t_L
+  variable pad_cell BUFx12f_ASAP7_75t_L
+  variable spine_step 80.0
+  variable group_size 64
+  variable group_span 80.0
+  # Pad buffers alternate this far apart along the strip, so that a pad chain
+  # has about the same mix of cell and wire delay as the spine it stands for,
+  # and keeps its balance from the slow corner to the fast one.
+  variable pad_wire 80.0
+  variable delay_stages 6
+  variable delay_wire 125.0
+  # Last pad of each chain, or the tap when it has none, takes one of these
+  # for the fine trim
+  variable trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  variable insertion {}
+}
+
+proc pcu_clock_tree::dbu {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc pcu_clock_tree::place {inst x y} {
+  set dbu [dbu]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set master [$inst getMaster]
+  set x [expr {max([$die xMin], min([$die xMax] - [$master getWidth], round($x * $dbu) - [$master getWidth] / 2))}]
+  set y [expr {max([$die yMin], min([$die yMax] - [$master getHeight], round($y * $dbu) - [$master getHeight] / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer whose output drives a new net of the same name
+proc pcu_clock_tree::buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "pcu_clock_tree: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  place $inst $x $y
+  return $inst
+}
+
+proc pcu_clock_tree::output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc pcu_clock_tree::centre {object} {
+  set box [$object getBBox]
+  set dbu [dbu]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Centre lines of the strips and of the central channel
+proc pcu_clock_tree::lines {} {
+  set lines {}
+  foreach band {south middle north} {
+    lassign [pcu_top::horizontal_band $band] x1 y1 x2 y2
+    dict set lines $band [expr {($y1 + $y2) / 2.0}]
+  }
+  set port [[ord::get_db_block] findBTerm clk]
+  lassign [centre $port] port_x
+  set best {}
+  for {set column 0} {$column < $pcu_top::columns - 1} {incr column} {
+    lassign [pcu_top::vertical_band $column] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    if {$best eq "" || abs($x - $port_x) < abs($best - $port_x)} {
+      set best $x
+    }
+  }
+  dict set lines channel $best
+  return $lines
+}
+
+proc pcu_clock_tree::nearest_band {lines y} {
+  set best {}
+  foreach band {south middle north} {
+    set distance [expr {abs([dict get $lines $band] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $band $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Spine nodes from the channel outwards along one strip, a step apart, far
+# enough to reach every tap
+proc pcu_clock_tree::strip_spine {prefix hub_net band_y channel_x west_x east_x} {
+  variable spine_cell
+  variable spine_step
+  set nodes [list [list $channel_x $band_y $hub_net]]
+  foreach direction {-1 1} limit [list $west_x $east_x] {
+    set net $hub_net
+    set count [expr {int(ceil((abs($limit - $channel_x) - $spine_step / 2.0) / $spine_step))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$channel_x + $direction * $step * $spine_step}]
+      set side [expr {$direction < 0 ? "w" : "e"}]
+      set inst [buffer ${prefix}_${side}$step $spine_cell $net $x $band_y]
+      set net [output_net $inst]
+      lappend nodes [list $x $band_y $net]
+    }
+  }
+  return $nodes
+}
+
+# Spine up the central channel from the south strip, with nodes exactly at the
+# middle channel and the north strip
+proc pcu_clock_tree::channel_spine {prefix hub_net lines} {
+  variable spine_cell
+  variable spine_step
+  set x [dict get $lines channel]
+  set net $hub_net
+  set hubs [dict create south $hub_net]
+  set y [dict get $lines south]
+  set index 0
+  foreach band {middle north} {
+    set target [dict get $lines $band]
+    set count [expr {max(1, int(ceil(($target - $y) / $spine_step)))}]
+    set pitch [expr {($target - $y) / $count}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set inst [buffer ${prefix}_v[incr index] $spine_cell $net $x [expr {$y + $step * $pitch}]]
+      set net [output_net $inst]
+    }
+    dict set hubs $band $net
+    set y $target
+  }
+  return $hubs
+}
+
+# The spine net nearest to a point in a strip
+proc pcu_clock_tree::nearest_node {nodes x} {
+  set best {}
+  foreach node $nodes {
+    set distance [expr {abs([lindex $node 0] - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $node 2]]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Whole spine for a set of taps, each {name x band}; returns each tap's feed
+proc pcu_clock_tree::spine {prefix hub_net lines taps} {
+  set hubs [channel_spine $prefix $hub_net $lines]
+  set channel_x [dict get $lines channel]
+  set feeds {}
+  foreach band {south middle north} {
+    set xs {}
+    foreach tap $taps {
+      if {[lindex $tap 2] eq $band} {
+        lappend xs [lindex $tap 1]
+      }
+    }
+    if {![llength $xs]} continue
+    set nodes [strip_spine ${prefix}_[string index $band 0] [dict get $hubs $band] [dict get $lines $band] \
+      $channel_x [tcl::mathfunc::min $channel_x {*}$xs] [tcl::mathfunc::max $channel_x {*}$xs]]
+    foreach tap $taps {
+      if {[lindex $tap 2] eq $band} {
+        dict set feeds [lindex $tap 0] [nearest_node $nodes [lindex $tap 1]]
+      }
+    }
+  }
+  return $feeds
+}
+
+# Liberty insertion delay of the slice, mid of min and max, per corner in ps
+proc pcu_clock_tree::slice_insertion {} {
+  set result {}
+  foreach name $::env(CORNERS) {
+    set files [expr {$name eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+    set file [lsearch -inline -glob $files *pcu_slice*]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set at [string first "timing_type : $type" $text]
+      if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
+        error "pcu_clock_tree: no $type in $file"
+      }
+      lappend values $value
+    }
+    dict set result $name [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  return $result
+}
+
+proc pcu_clock_tree::build {} {
+  variable root_cell
+  variable tap_cell
+  variable pad_cell
+  variable pad_wire
+  variable group_size
+  variable group_span
+  variable delay_stages
+  variable delay_wire
+  set block [ord::get_db_block]
+  set clock [$block findNet clk]
+  set lines [lines]
+  set channel_x [dict get $lines channel]
+
+  # Sinks by kind and strip
+  set registers {}
+  set slices {}
+  set gates {}
+  foreach term [$clock getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    lassign [centre $term] x y
+    set band [nearest_band $lines $y]
+    if {[$master isBlock]} {
+      lappend slices [list $term $x $band]
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend gates [list $term $x $band]
+    } else {
+      dict lappend registers $band [list $term $x]
+    }
+  }
+
+  # Register groups along each strip
+  set groups {}
+  dict for {band members} $registers {
+    set group {}
+    foreach member [lsort -real -index 1 $members] {
+      if {[llength $group] && ([llength $group] >= $group_size \
+          || [lindex $member 1] - [lindex $group 0 1] > $group_span)} {
+        lappend groups [list $band $group]
+        set group {}
+      }
+      lappend group $member
+    }
+    lappend groups [list $band $group]
+  }
+
+  # Root buffer at the pin
+  set port [$block findBTerm clk]
+  lassign [centre $port] port_x
+  set root [buffer clktrunk_root $root_cell $clock $port_x [dict get $lines south]]
+
+  # Delay chain ahead of the register spine, folded in the central channel
+  set net [output_net $root]
+  set south_y [dict get $lines south]
+  for {set stage 1} {$stage <= $delay_stages} {incr stage} {
+    set y [expr {$south_y + 10 + ($stage % 2) * $delay_wire}]
+    set net [output_net [buffer clktrunk_delay_$stage $pad_cell $net $channel_x $y]]
+  }
+
+  # Register taps, the clock gates among them
+  set taps {}
+  set index 0
+  foreach item $groups {
+    lassign $item band members
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend taps [list clktap_[incr index] [expr {$sum / [llength $members]}] $band [lmap member $members {lindex $member 0}]]
+  }
+  foreach gate $gates {
+    lassign $gate term x band
+    lappend taps [list clktap_[incr index] $x $band [list $term]]
+  }
+  set feeds [spine clktrunk_reg $net $lines $taps]
+  set tap_nets {}
+  foreach tap $taps {
+    lassign $tap name x band members
+    set inst [buffer $name $tap_cell [dict get $feeds $name] $x [dict get $lines $band]]
+    set tap_net [output_net $inst]
+    foreach term $members {
+      $term disconnect
+      $term connect $tap_net
+    }
+    if {[string match ICG* [[[[lindex $members 0] getInst] getMaster] getName]]} {
+      set gated [[[lindex $members 0] getInst] findITerm GCLK]
+      lappend tap_nets [[$gated getNet] getName]
+    } else {
+      lappend tap_nets $name
+    }
+  }
+
+  # Slice clock pins, each behind a buffer of its own
+  set slice_taps {}
+  foreach slice $slices {
+    lassign $slice term x band
+    set number [regsub -all {[^0-9]} [[$term getInst] getName] {}]
+    lappend slice_taps [list clktap_slice_$number $x $band $term]
+  }
+  set feeds [spine clktrunk_slice [output_net $root] $lines $slice_taps]
+  foreach tap $slice_taps {
+    lassign $tap name x band term
+    set inst [buffer $name $tap_cell [dict get $feeds $name] $x [dict get $lines $band]]
+    $term disconnect
+    $term connect [output_net $inst]
+  }
+
+  utl::info FLW 941 "pcu_clock_tree: [llength $taps] register taps, [llength $slice_taps] slice taps, $delay_stages delay stages"
+  return $tap_nets
+}
+
+# Registers and slice pins below a net, through buffers and clock gates
+proc pcu_clock_tree::sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      # A clock gate counts as sequential, but its registers are the sinks
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend found $term
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rising clock arrival at a pin, mid of early and late, per corner in ps
+proc pcu_clock_tree::arrival {term} {
+  set pin [sta::find_pin [$term getName]]
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+      dict lappend times $corner [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  if {![dict size $times]} {
+    error "pcu_clock_tree: no propagated clk arrival at [$term getName]"
+  }
+  return [dict map {corner values} $times {
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+  }]
+}
+
+proc pcu_clock_tree::mean_arrival {terms} {
+  set sums {}
+  foreach term $terms {
+    dict for {corner time} [arrival $term] {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# Tap buffers with what they drive; slice taps give the pin's arrival plus
+# the slice's own insertion delay
+proc pcu_clock_tree::tap_arrivals {} {
+  variable insertion
+  set result {}
+  # Arrivals are found with the first timing update
+  worst_slack -max
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clktap_* $name]} continue
+    set times [mean_arrival [sinks [output_net $inst]]]
+    if {[string match clktap_slice_* $name]} {
+      set times [dict map {corner time} $times { expr {$time + [dict get $insertion $corner]} }]
+    }
+    dict set result $name $times
+  }
+  return $result
+}
+
+proc pcu_clock_tree::pads {tap} {
+  set found {}
+  for {set index 1} {[set inst [[ord::get_db_block] findInst clkpad_${tap}_$index]] ne "NULL"} {incr index} {
+    lappend found $inst
+  }
+  return $found
+}
+
+# Replace the pad chain ahead of a tap by one of count buffers
+proc pcu_clock_tree::set_pads {tap count} {
+  variable pad_cell
+  variable pad_wire
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  set input [$inst findITerm A]
+  set pads [pads $tap]
+  if {[llength $pads]} {
+    set feed [[[lindex $pads 0] findITerm A] getNet]
+  } else {
+    set feed [$input getNet]
+  }
+  if {[llength $pads] == $count} return
+  $input disconnect
+  foreach pad $pads {
+    set net [output_net $pad]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+
+  lassign [centre $inst] x y
+  set die_width [expr {[[$block getDieArea] xMax] / double([dbu])}]
+  set direction [expr {$x + $pad_wire < $die_width - 10 ? 1 : -1}]
+  set net $feed
+  for {set index 1} {$index <= $count} {incr index} {
+    set offset [expr {(($count - $index) % 2) * $direction * $pad_wire}]
+    set net [output_net [buffer clkpad_${tap}_$index $pad_cell $net [expr {$x + $offset}] $y]]
+  }
+  $input connect $net
+}
+
+proc pcu_clock_tree::legalize {} {
+  pcu_top::clear_slices
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Pad every tap to the latest register tap, and every slice tap to the same
+# target less the slice's insertion. Each round measures again, since pads
+# and legalization move the arrivals; the pad delay is learnt from the first
+# round. A pad step is some 40 ps at the slow corner, so the last pad of each
+# chain is then sized for the rest.
+proc pcu_clock_tree::balance {{rounds 2}} {
+  variable insertion
+  set insertion [slice_insertion]
+  set_propagated_clock [all_clocks]
+  set unit {slow 45.0 fast 30.0}
+  set natural [tap_arrivals]
+  set target {}
+  dict for {tap times} $natural {
+    dict for {corner time} $times {
+      if {![dict exists $target $corner] || $time > [dict get $target $corner]} {
+        dict set target $corner $time
+      }
+    }
+  }
+  set arrivals $natural
+  for {set round 0} {$round < $rounds} {incr round} {
+    report $arrivals $target "round $round"
+    if {$round > 0} {
+      set learnt {}
+      dict for {tap times} $arrivals {
+        set count [llength [pads $tap]]
+        if {$count < 2} continue
+        dict for {corner time} $times {
+          dict lappend learnt $corner [expr {($time - [dict get $natural $tap $corner]) / $count}]
+        }
+      }
+      dict for {corner values} $learnt {
+        dict set unit $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+    }
+    dict for {tap times} $arrivals {
+      set steps {}
+      dict for {corner time} $times {
+        lappend steps [expr {([dict get $target $corner] - $time) / [dict get $unit $corner]}]
+      }
+      set_pads $tap [expr {max(0, [llength [pads $tap]] + round([tcl::mathop::+ {*}$steps] / [llength $steps]))}]
+    }
+    legalize
+    set arrivals [tap_arrivals]
+  }
+  report $arrivals $target "padded"
+  trim $arrivals $target
+  legalize
+  report [tap_arrivals] $target "trimmed"
+}
+
+# Try one pad less, as many and one more, each with every trim cell on its
+# last pad, on all taps at once. Taps don't load each other, so each keeps
+# the choice that leaves the smallest error at the worse corner.
+proc pcu_clock_tree::trim {arrivals target} {
+  variable trim_cells
+  variable tap_cell
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set counts [dict map {tap times} $arrivals { llength [pads $tap] }]
+  set trials {}
+  foreach change {-1 0 1} {
+    dict for {tap count} $counts {
+      [$block findInst $tap] swapMaster $tap_master
+      set_pads $tap [expr {max(0, $count + $change)}]
+    }
+    foreach cell $trim_cells {
+      set master [[ord::get_db] findMaster $cell]
+      dict for {tap count} $counts {
+        last_buffer $tap swapMaster $master
+      }
+      estimate_parasitics -placement
+      dict for {tap times} [tap_arrivals] {
+        set worst 0.0
+        dict for {corner time} $times {
+          set worst [expr {max($worst, abs($time - [dict get $target $corner]))}]
+        }
+        set key [list [expr {max(0, [dict get $counts $tap] + $change)}] $cell]
+        if {![dict exists $trials $tap] || $worst < [lindex [dict get $trials $tap] 1]} {
+          dict set trials $tap [list $key $worst]
+        }
+      }
+    }
+  }
+  dict for {tap trial} $trials {
+    lassign [lindex $trial 0] count cell
+    [$block findInst $tap] swapMaster $tap_master
+    set_pads $tap $count
+    last_buffer $tap swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+
+# The last pad of a tap's chain, or the tap itself
+proc pcu_clock_tree::last_buffer {tap args} {
+  set pads [pads $tap]
+  set inst [expr {[llength $pads] ? [lindex $pads end] : [[ord::get_db_block] findInst $tap]}]
+  if {[llength $args]} {
+    $inst {*}$args
+  }
+  return $inst
+}
+
+proc pcu_clock_tree::report {arrivals target title} {
+  set lines {}
+  dict for {tap times} $arrivals {
+    set fields {}
+    dict for {corner time} $times {
+      lappend fields [format "%s %7.1f (%+5.1f)" $corner $time [expr {$time - [dict get $target $corner]}]]
+    }
+    lappend lines [format "  %-18s pads %2d  %s" $tap [llength [pads $tap]] [join $fields "  "]]
+  }
+  utl::info FLW 942 "pcu_clock_tree: $title, arrival against target\n[join $lines \n]"
+}
