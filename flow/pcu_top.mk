@@ -48,7 +48,7 @@ TOP_FLOORPLAN_SCRIPTS = flow/common/scan_insert.tcl $(addprefix flow/pcu_top/,fl
 TOP_PLACE_SCRIPTS = flow/common/scan_insert.tcl $(addprefix flow/pcu_top/,place.mk geometry.tcl regions.tcl \
 	post_global_place_skip_io.tcl pre_detail_place.tcl post_detail_place.tcl)
 
-.PHONY: top-platform top-synth top-floorplan top-place top-timing top-congestion top-image top-ci top-clean
+.PHONY: top-platform top-synth top-floorplan top-place top-timing top-congestion top-image top-image-routed top-ci top-clean
 
 # Platform copy
 
@@ -97,6 +97,11 @@ top-image: $(TOP_RESULTS)/3_place.odb
 	IMAGE_DB=$< IMAGE_OUT=$(TOP_WORK)/pcu_top_placed.png IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		$(TOP_OPENROAD) flow/common/save_image.tcl
 
+# The routed top for the documents (doc/images/pcu_top_routed.png is made here)
+top-image-routed: $(TOP_RESULTS)/6_final.odb
+	IMAGE_DB=$< IMAGE_OUT=doc/images/pcu_top_routed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+		$(TOP_OPENROAD) flow/common/save_image.tcl
+
 # CI: the top through placement; the constraints in every mode, legal
 # placement and connected supplies. OpenSTA stops the clock at a gate whose
 # test enable is held, so check_setup is left out in shift, where sign-off
@@ -117,7 +122,8 @@ top-clean:
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/pcu_top/cts.mk flow/common/pre_cts.tcl flow/pcu_top/post_cts.tcl flow/common/clock_leaves.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/pcu_top/cts.mk flow/pcu_top/pre_cts.tcl flow/pcu_top/clock_tree.tcl \
+		flow/pcu_top/post_cts.tcl flow/common/clock_leaves.tcl
 	$(TOP_ORFS) do-cts > $(TOP_WORK)/cts.log 2>&1
 
 # Global route with repair, detailed route and fill

@@ -2,10 +2,18 @@
 include = ["signoff/pcu_top.limits.toml", "signoff/pcu_top.bumps.toml"]
 design = "designs/pcu_top.json"
 
+# Eight slices and a 768 x 384 um die: the tools get three times their usual time
+patience = 3
+
+# The flow's work areas of the top and the slice; -D judges other runs
+[vars]
+work = "build/pcu_top"
+slice = "build/pcu_slice"
+
 [files]
-synth = "build/pcu_top/results/asap7/pcu_top/base/1_2_yosys.v"
-odb = "build/pcu_top/results/asap7/pcu_top/base/6_final.odb"
-gds = "build/pcu_top/results/asap7/pcu_top/base/6_final.gds"
+synth = "$work/results/asap7/pcu_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/pcu_top/base/6_final.odb"
+gds = "$work/results/asap7/pcu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +26,9 @@ sdc = ["constraints/pcu_top.sdc"]
 # The hardened slice, as the top sees it
 [[macro]]
 name = "pcu_slice"
-lef = "build/pcu_slice/views/pcu_slice.lef"
-gds = "build/pcu_slice/results/asap7/pcu_slice/base/6_final.gds"
-lib = { slow = "build/pcu_slice/views/pcu_slice_slow.lib", typical = "build/pcu_slice/views/pcu_slice_typical.lib", fast = "build/pcu_slice/views/pcu_slice_fast.lib" }
+lef = "$slice/views/pcu_slice.lef"
+gds = "$slice/results/asap7/pcu_slice/base/6_final.gds"
+lib = { slow = "$slice/views/pcu_slice_slow.lib", typical = "$slice/views/pcu_slice_typical.lib", fast = "$slice/views/pcu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -44,8 +52,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan pins on clk in func: the SDC gives them 30% of the cycle and ten cycles
-# by multicycle, since the tester drives them at the shift rate.
+# Scan pins on clk in func: 30% of the core cycle, timed in a single cycle
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
