@@ -46,7 +46,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_FLOORPLAN_SCRIPTS = flow/common/scan_insert.tcl $(addprefix flow/pcu_top/,floorplan.mk geometry.tcl \
 	floorplan.tcl pins.tcl macro_place.tcl pdn.tcl post_floorplan.tcl)
 TOP_PLACE_SCRIPTS = flow/common/scan_insert.tcl $(addprefix flow/pcu_top/,place.mk geometry.tcl regions.tcl \
-	post_global_place_skip_io.tcl pre_detail_place.tcl post_detail_place.tcl)
+	post_global_place_skip_io.tcl post_global_place.tcl pre_detail_place.tcl post_detail_place.tcl)
 
 .PHONY: top-platform top-synth top-floorplan top-place top-timing top-congestion top-image top-image-routed top-ci top-clean
 
