@@ -146,3 +146,25 @@ estimates. Records of the runs that decided something are beside this table.
      - 183 router violations after 10 passes
      - -
      - ``top_first_route.rst``
+   * - slice, second route and sign-off
+     - c34520a
+     - slice
+     - GDS, whole sign-off (5 checks open)
+     - -2.3
+     - -2.3
+     - -15.8 (FF, 12 endpoints)
+     - 0
+     - 0
+     - 17,087 (cells 5,244, macros 11,842)
+     - ``slice_second_signoff.rst``
+   * - top, own clock trunk, on the first slice views
+     - 8558439
+     - top
+     - global route
+     - -37.2 (after the tree, placement parasitics)
+     - -
+     - +10.6 (after the tree)
+     - 0 after the tree
+     - not routed
+     - -
+     - ``top_clock_trunk.rst``
