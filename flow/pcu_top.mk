@@ -143,7 +143,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS) flow/pcu_top/layer_rc.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS) flow/pcu_top/pre_final_report.tcl \
+		flow/pcu_top/layer_rc.tcl flow/pcu_top/net_names.tcl
 	$(TOP_ORFS) do-finish > $(TOP_WORK)/final.log 2>&1
 	$(TOP_ORFS) do-gds > $(TOP_WORK)/gds.log 2>&1
 

@@ -49,4 +49,4 @@ include $(TOP_FLOW_DIR)/route.mk
 
 # Reports
 
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
