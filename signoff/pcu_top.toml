@@ -96,3 +96,39 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Register addresses are byte addresses of 32-bit registers, so the two low
+# bits select nothing
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address of 32-bit registers; reg_addr[1:0] are ignored by the register map"
+
+# Crossings between reg_clk and clk in the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_level", "u_reg_port.request"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_reset_in_core.meta", "u_reg_port.u_reg_reset_sync.meta"]
+reason = "register reset pin into its reset synchronizers on reg_clk and on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_reg_port.u_core_reset_in_reg.meta"]
+reason = "core reset pin into its reset synchronizers on clk and on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held on clk from the access until the request falls; reg_rdata loads it only once the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "held by the host on reg_clk from the request until the acknowledge; clk samples them only after the synchronized request"
