@@ -150,7 +150,8 @@ reading of the fixed architecture.
        hold path at FF (-8.1 ps) starts at ``gen_lane[9].u_lane.product_m2[10]``,
        a register behind its lane's clock gate, and ``constrained`` passed.
      - sign-off ``slack`` hold in ``shift`` at SS and FF, and ``constrained``, on
-       the slice (``runs/slice_first_signoff.rst``); the top not yet run
+       the slice (``runs/slice_first_signoff.rst``) and on the top, whose
+       ``constrained`` passed (``runs/top_second_route.rst``)
    * - C5
      - The top's drop analysis had no stated load for the eight slices, so the
        top's 2% share could be judged with the slices drawing nothing.
@@ -159,7 +160,11 @@ reading of the fixed architecture.
        slice's full measured power, SRAMs and cells. Sign-off does so by default
        for a hardened block. The flow's own drop analysis at the top must take the
        same load and fail when the total leaves it out, which is not built yet.
-     - sign-off ``ir`` at ``pcu_top``, whose note names the slice power used
+       In the routed top's run, sign-off's power check counted each slice with
+       the 58.67 mW of the slice's own run, and its drop analysis loaded the
+       grid with 482 mW in all, so the slices' load is in the top's figure.
+     - sign-off ``power`` and ``ir`` at ``pcu_top``
+       (``runs/top_second_route.rst``)
    * - C6
      - After a core reset during an acknowledged access, a slow host still holds
        ``reg_req``. The ``clk`` side saw it as a new request and performed it again
