@@ -128,6 +128,13 @@ from = ["u_reg_port.read_hold"]
 to = ["u_reg_port.reg_rdata"]
 reason = "read data held on clk from the access until the request falls; reg_rdata loads it only once the synchronized acknowledge has risen"
 
+# The coefficient word register loads the held write data on every cycle
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.access_wdata"]
+to = ["u_coef_loader.coef_data"]
+reason = "coef_data samples the held write data every cycle and is read only with coef_valid, which rises one cycle after the write strobe that follows the synchronized request; the host holds the data from the request until the acknowledge"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
