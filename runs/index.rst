@@ -168,3 +168,25 @@ estimates. Records of the runs that decided something are beside this table.
      - not routed
      - -
      - ``top_clock_trunk.rst``
+   * - top, routed on the second slice's views
+     - 489ca8f
+     - top
+     - GDS, whole sign-off
+     - -243.6
+     - -16,680
+     - -76 (FF, 218 endpoints)
+     - 0 after the tree
+     - 0 router violations; 1,459 deck markers in the grid's via stacks
+     - 295,280 (cells 1,711, slices 250,972)
+     - ``top_second_route.rst``
+   * - flat timing, both routed netlists
+     - 489ca8f
+     - top and slices
+     - flat sta at SS and FF
+     - -301.3
+     - -47,138
+     - -146.6 (FF)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
