@@ -177,7 +177,7 @@ estimates. Records of the runs that decided something are beside this table.
      - -76 (FF, 218 endpoints)
      - 0 after the tree
      - 0 router violations; 1,459 deck markers in the grid's via stacks
-     - 295,280 (cells 1,711, slices 250,972)
+     - 252,683 (cells 1,711, slices 250,972)
      - ``top_second_route.rst``
    * - flat timing, both routed netlists
      - 489ca8f
