@@ -60,8 +60,9 @@ levels, the two self-checking benches with coverage and mutants, the
 constraints of both modes, both levels from RTL to GDS with scan chains, clock
 trees, detailed routing and fill, the hand-off views (`make views`), flat
 timing across the hierarchy, and the project's own checks: four-state reset
-and scan shift on the RTL and on both levels' netlists, the floorplan and scan
-targets, utilization, SLVT share and outline (`make targets`).
+and scan shift on the RTL and on both levels' routed netlists (all 68 chains
+of the top with the slice netlist linked in, 32,816 flops), the floorplan and
+scan targets, utilization, SLVT share and outline (`make targets`).
 
 The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
