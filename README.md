@@ -58,8 +58,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the bit-exact reference model, the RTL of both
 levels, the two self-checking benches with coverage and mutants, the
 constraints of both modes, both levels from RTL to GDS with scan chains, clock
-trees, detailed routing and fill, the hand-off views (`make views`), flat
-timing across the hierarchy, and the project's own checks: four-state reset
+trees, detailed routing and fill, the hand-off views (`make views`), a flat
+timing run across the hierarchy, and the project's own checks: four-state reset
 and scan shift on the RTL and on both levels' routed netlists (all 68 chains
 of the top with the slice netlist linked in, 32,816 flops), the floorplan and
 scan targets, utilization, SLVT share and outline (`make targets`).
