@@ -55,6 +55,17 @@ steps were run again on the same routed database.
 Sign-off
 ========
 
+The first whole run ended in FAIL. Its ``crossings`` and ``structure``
+checks failed only because the register port's crossings and the ignored
+``reg_addr[1:0]`` were not yet listed; they are now in
+``signoff/pcu_top.toml``, the coefficient word's crossing as scheme ``other``
+with its reason, since ``coef_data`` samples the held write data every cycle
+and is read only with ``coef_valid``. The misses below went into
+``signoff/pending``, and a second whole run on the same layout
+(``make signoff-top SIGNOFF_RECORD=--record``) ended in SIGNOFF OPEN: 23
+checks passed, and ir, drc, slack, clocks, electrical and levels are open.
+``levels`` stays open while the slice's own run is OPEN.
+
 .. list-table::
    :header-rows: 1
 
@@ -77,11 +88,11 @@ Sign-off
    * - ir
      - fail
      - 28.0% on VDD and 27.5% on VSS, in one cell row (below)
-   * - crossings, structure
+   * - drc
      - fail
-     - the register port's crossings and ``reg_addr[1:0]`` were not listed;
-       both are now in ``signoff/pcu_top.toml``
-   * - lvs, routing, grid, gatesim, power, equiv, rtl, bench, coverage, mutants, macros, placement, size, sdc, constrained, exceptions, corners, parasitics
+     - 1,308 M6 shapes over 640 nm tall and 151 short V7 enclosures, all in the
+       grid's via stacks from the 0.12 um M5 stripes to the 1.6 um M8 straps
+   * - crossings, structure, lvs, routing, grid, gatesim, power, equiv, rtl, bench, coverage, mutants, macros, placement, size, sdc, constrained, exceptions, corners, parasitics
      - pass
      -
 
@@ -95,7 +106,9 @@ slice's grid in its first run.
 Next work
 =========
 
-* Build the slices' macro grid at the top with no halo, as in the slice.
+* Build the slices' macro grid at the top with no halo, as in the slice, and
+  put M6 and M7 straps under the M8 straps so that no via stack leaves a tall
+  landing shape.
 * Buffer ``scan_mode`` at its port; the flow holds it at 0, so repair never
   reaches its net.
 * Trim the trunk's taps again after legalization, and take ``clktap_5`` down.

@@ -25,8 +25,9 @@ macros in the south centre. Supply wiring is hidden in both pictures.
 Figures that rest on the SRAMs' typical-only timing views are estimates; that
 covers every path into or out of an SRAM and the SRAMs' share of the power.
 Nothing is signed off yet. Both levels have been routed and judged whole by
-`signoff run`: the slice ends in SIGNOFF OPEN with its timing, clock and slew
-misses on the pending list, and the top's misses are listed there too.
+`signoff run`, and both end in SIGNOFF OPEN with every miss on the pending list:
+the slice with 26 checks passed and its slack, clocks and electrical open, the
+top with 23 passed and its ir, drc, slack, clocks, electrical and levels open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,7 +75,8 @@ Open, each in `signoff/pending` with its figure and cause:
   net that runs 107 um, and 11 signal pins over the slew limit
   (`runs/slice_second_signoff.rst`).
 - Top: drop of 28% in the one cell row that the slices' macro grid halo cuts
-  off; 358 pins over the slew limit behind the unbuffered `scan_mode` port;
+  off; 1,459 deck markers in the grid's via stacks from M5 to M8; 358 pins
+  over the slew limit behind the unbuffered `scan_mode` port;
   setup -243.6 ps and hold -76 ps; one clock tap 85 ps late
   (`runs/top_second_route.rst`). The top's own clock trunk
   (`runs/top_clock_trunk.rst`) keeps the rest of its registers within about
