@@ -43,7 +43,7 @@ top with 23 passed and its ir, drc, slack, clocks, electrical and levels open.
 | static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.85%; top 28.0% on VDD, 27.5% on VSS in one cell row (miss) | sign-off ir of each level |
 | SLVT share | at most 28% of cells | slice 5.4%, top 16.1% of its own cells, both routed | `make targets` |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
-| top setup and hold, slices by their views | 0 or better | setup -243.6 ps at SS, hold -76 ps at FF (misses) | top sign-off, `runs/top_second_route.rst` |
+| top setup and hold, slices by their views | 0 or better | setup -243.6 ps at SS and hold -76 ps at FF in func, hold -158 ps at SS from `rst_n` in shift (misses) | top sign-off, `runs/top_second_route.rst` |
 | flat setup and hold, both netlists | 0 or better | setup -301.3 ps at SS, hold -146.6 ps at FF (misses) | `make flat-timing`, `runs/flat_timing.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
