@@ -1,0 +1,99 @@
+# Kit update for the ECO: the updated platform copy, its check, and the count
+# of banned instances
+
+KIT_UPDATE_PLATFORM_DIR ?= build/platform_eco/asap7
+KIT_UPDATE_KIT = $(FLOW_HOME)/platforms/$(notdir $(KIT_UPDATE_PLATFORM_DIR))
+KIT_UPDATE_OUT ?= build/kit_update
+KIT_UPDATE_TEST = $(KIT_UPDATE_OUT)/test
+KIT_UPDATE_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+
+# Banned cells by name. The SDF* and *xp* patterns of the flow's own list
+# already hold some of them, but the ban does not rely on them.
+KIT_UPDATE_BANNED ?= DFF*_ASAP7_75t_SL DFH*_ASAP7_75t_SL SDF*_ASAP7_75t_SL XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_*
+
+# The flow passes DONT_USE_CELLS on make's command line, which overrides the
+# copy's config.mk, so an ECO run on the updated kit gives these as
+# SLICE_DONT_USE and TOP_DONT_USE along with SLICE_PLATFORM_DIR and
+# TOP_PLATFORM_DIR.
+KIT_UPDATE_SLICE_DONT_USE = $(SLICE_DONT_USE) $(KIT_UPDATE_BANNED)
+KIT_UPDATE_TOP_DONT_USE = $(TOP_DONT_USE) $(KIT_UPDATE_BANNED)
+
+COUNT_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+COUNT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+
+KIT_UPDATE_CHECK = python3 eco/check_kit_update.py --kit $(KIT_UPDATE_KIT)
+
+.PHONY: kit-update kit-update-check kit-update-check-test count-banned count-banned-test
+
+# Updated copy of the installed platform
+
+kit-update:
+	flow/common/make_platform.sh $(dir $(KIT_UPDATE_PLATFORM_DIR)) $(notdir $(KIT_UPDATE_PLATFORM_DIR))
+	python3 eco/kit_update.py --kit $(KIT_UPDATE_KIT) --copy $(KIT_UPDATE_PLATFORM_DIR) \
+		--ban $(foreach pattern,$(KIT_UPDATE_BANNED),'$(pattern)')
+
+$(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt: eco/kit_update.py flow/common/make_platform.sh eco/eco.mk
+	$(MAKE) --no-print-directory kit-update
+
+# Figures against the installed kit, and the don't-use lists of both levels
+
+kit-update-check: $(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt
+	mkdir -p $(KIT_UPDATE_OUT)
+	set -o pipefail; $(KIT_UPDATE_CHECK) --copy $(KIT_UPDATE_PLATFORM_DIR) \
+		--dont-use 'pcu_slice=$(KIT_UPDATE_SLICE_DONT_USE)' --dont-use 'pcu_top=$(KIT_UPDATE_TOP_DONT_USE)' \
+		| tee $(KIT_UPDATE_OUT)/check.txt
+
+# The check must fail on the flow's unpatched copy and on each fault case
+# $(call kit_update_case,case,copy,don't-use list,expected line)
+
+define kit_update_case
+! $(KIT_UPDATE_CHECK) --copy $(2) --dont-use 'flow=$(3)' > $(KIT_UPDATE_TEST)/$(1).log 2>&1
+grep -Eq '$(4)' $(KIT_UPDATE_TEST)/$(1).log
+@echo "check_kit_update.py fails on $(1)"
+endef
+
+kit-update-check-test: $(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt slice-platform
+	rm -rf $(KIT_UPDATE_TEST)/kit
+	mkdir -p $(KIT_UPDATE_TEST)
+	python3 tests/cases/kit_update_faults.py --kit $(KIT_UPDATE_KIT) --copy $(KIT_UPDATE_PLATFORM_DIR) \
+		--out $(KIT_UPDATE_TEST)/kit > $(KIT_UPDATE_TEST)/faults.log
+	$(call kit_update_case,unpatched,$(SLICE_PLATFORM_DIR),$(SLICE_DONT_USE),^FAIL setRC.tcl M3 capacitance: 0.153955 -> 0.153955)
+	grep -q '^FAIL rules Metal 4 OVER 1 UNDER 5 line' $(KIT_UPDATE_TEST)/unpatched.log
+	grep -q '^FAIL dont_use flow: DFFHQNx1_ASAP7_75t_SL' $(KIT_UPDATE_TEST)/unpatched.log
+	$(call kit_update_case,row_reverted,$(KIT_UPDATE_TEST)/kit/row_reverted,$(KIT_UPDATE_SLICE_DONT_USE),^FAIL rules Metal 3 OVER 2 UNDER 4 line)
+	$(call kit_update_case,row_cut,$(KIT_UPDATE_TEST)/kit/row_cut,$(KIT_UPDATE_SLICE_DONT_USE),^FAIL kit update: .*rcx_patterns.rules:[0-9]+: cannot parse)
+	$(call kit_update_case,flops_allowed,$(KIT_UPDATE_TEST)/kit/flops_allowed,$(KIT_UPDATE_SLICE_DONT_USE),^FAIL dont_use .*config.mk: DFFHQNx1_ASAP7_75t_SL)
+	$(call kit_update_case,no_layer_rc,$(KIT_UPDATE_TEST)/kit/no_layer_rc,$(KIT_UPDATE_SLICE_DONT_USE),^FAIL kit update: no file .*setRC.tcl)
+	$(call kit_update_case,flow_list,$(KIT_UPDATE_PLATFORM_DIR),$(SLICE_DONT_USE),^FAIL dont_use flow: DFFHQNx1_ASAP7_75t_SL)
+
+# Banned instances in the routed databases of both levels. The top counts its
+# own cells, and each slice copy holds what the slice database holds.
+
+count-banned:
+	mkdir -p $(KIT_UPDATE_OUT)
+	slice=0; top=0; \
+	COUNT_DB=$(COUNT_SLICE_DB) $(KIT_UPDATE_OPENROAD) eco/count_banned.tcl > $(KIT_UPDATE_OUT)/count_pcu_slice.txt 2>&1 || slice=1; \
+	COUNT_DB=$(COUNT_TOP_DB) $(KIT_UPDATE_OPENROAD) eco/count_banned.tcl > $(KIT_UPDATE_OUT)/count_pcu_top.txt 2>&1 || top=1; \
+	grep -hv '^\[INFO' $(KIT_UPDATE_OUT)/count_pcu_slice.txt $(KIT_UPDATE_OUT)/count_pcu_top.txt; \
+	test $$slice -eq 0 -a $$top -eq 0
+
+# The count must fail on the case's banned cells, with each family's count,
+# and pass on their allowed neighbours alone
+
+count-banned-test:
+	mkdir -p $(KIT_UPDATE_TEST)
+	for banned in 1 0; do \
+		CASE_PLATFORM=$(KIT_UPDATE_KIT) CASE_OUT=$(KIT_UPDATE_TEST)/banned_cells_$$banned.odb CASE_BANNED=$$banned \
+			$(KIT_UPDATE_OPENROAD) tests/cases/banned_cells.tcl > $(KIT_UPDATE_TEST)/banned_cells_$$banned.build.log 2>&1 || exit 1; \
+	done
+	! COUNT_DB=$(KIT_UPDATE_TEST)/banned_cells_1.odb $(KIT_UPDATE_OPENROAD) eco/count_banned.tcl \
+		> $(KIT_UPDATE_TEST)/banned_cells_1.log 2>&1
+	grep -Eq '^SLVT flip-flops +\|.*\| 2$$' $(KIT_UPDATE_TEST)/banned_cells_1.log
+	grep -Eq '^XOR2xp5 +\|.*\| 2$$' $(KIT_UPDATE_TEST)/banned_cells_1.log
+	grep -Eq '^XNOR2xp5 +\|.*\| 1$$' $(KIT_UPDATE_TEST)/banned_cells_1.log
+	COUNT_DB=$(KIT_UPDATE_TEST)/banned_cells_0.odb $(KIT_UPDATE_OPENROAD) eco/count_banned.tcl \
+		> $(KIT_UPDATE_TEST)/banned_cells_0.log 2>&1
+	! COUNT_DB=$(KIT_UPDATE_TEST)/missing.odb $(KIT_UPDATE_OPENROAD) eco/count_banned.tcl \
+		> $(KIT_UPDATE_TEST)/missing.log 2>&1
+	grep -q '^FAIL setup: no database' $(KIT_UPDATE_TEST)/missing.log
+	@echo "count_banned.tcl fails on 5 banned cells with their counts, passes on the 7 allowed ones, fails on no database"
