@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_output_msps"
 min = 80
+
+# outline at RTL freeze: 177.12 um square from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31400

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 14,000 cells of its own; ceiling at twice that
-cells = 28000
+# planned 5,000 cells of its own (every unit of the top synthesized to 4,786);
+# ceiling at twice that
+cells = 10000
 
 [limits]
 # 3% static drop per rail, shared as 2% in the top and 1% in each slice
@@ -74,3 +75,8 @@ min = 640
 [[goal]]
 figure = "bench_latency_cycles"
 max = 50
+
+# outline at RTL freeze: 768.48 x 384.24 um, eight slices in two rows of four
+[[goal]]
+figure = "die_area_um2"
+max = 295300
