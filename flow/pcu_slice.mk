@@ -122,12 +122,13 @@ slice-ci: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 slice-clean:
 	rm -rf $(SLICE_WORK)
 
-# Clock tree, with timing repair once the port budgets follow it
+# Clock tree (our trunk, taps and balance), with timing repair once the port
+# budgets follow it
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/pcu_slice/cts.mk flow/common/pre_cts.tcl \
-		flow/common/post_cts.tcl flow/common/sram_clock.tcl flow/common/clock_leaves.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/pcu_slice/cts.mk flow/pcu_slice/pre_cts.tcl \
+		flow/pcu_slice/post_cts.tcl flow/pcu_slice/clock_tree.tcl flow/common/clock_balance.tcl flow/common/clock_leaves.tcl
 	$(SLICE_ORFS) do-cts
 
 # Global route with repair, detailed route and fill

@@ -39,6 +39,7 @@ source $platform/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
