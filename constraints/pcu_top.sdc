@@ -104,6 +104,15 @@ budget_inputs $core_outside $scan_budget [get_ports $core_scan_in]
 budget_outputs $core_outside $scan_budget [get_ports $core_scan_out]
 budget_inputs $register_outside [expr {0.3 * $register_period}] [get_ports {scan_in[67]}]
 budget_outputs $register_outside [expr {0.3 * $register_period}] [get_ports {scan_out[67]}]
+if {$mode eq "func"} {
+  # Func: scan_in is cut, because it reaches only SI pins (of the slices' first
+  # chain flops and of one top flop per own chain), which load nothing while
+  # scan_en is low. The slice view keeps the SI checks for shift, so only this
+  # mode can drop them. Sign-off's rtl check proves it on both levels with
+  # scan_en held at 0: every slice register and every top register fed here
+  # has the next state of its RTL, which never reads scan_in.
+  set_false_path -from [get_ports {scan_in[*]}]
+}
 
 # Both test controls are held by case analysis in every sign-off mode. The flow
 # leaves scan_en free only so that the clock gates pass the clock, and the
@@ -120,8 +129,11 @@ if {$mode eq "shift"} {
 } else {
   # Each pin gets an arrival at the edge of its own domain's clock, so that the
   # timer starts paths there, and the bound below replaces the setup check.
-  budget_inputs $core_outside 0 [get_ports rst_n]
-  budget_inputs $register_outside 0 [get_ports reg_rst_n]
+  # The edge is the clock's own, without the mean arrival's reference pin,
+  # since -ignore_clock_latency drops only the capture side's latency and the
+  # bound would otherwise count the whole tree.
+  budget_inputs {-clock clk} 0 [get_ports rst_n]
+  budget_inputs {-clock reg_clk} 0 [get_ports reg_rst_n]
   # rst_n and reg_rst_n are asynchronous pins that reach only the first stages of reset synchronizers. The bound keeps
   # their wires short, and hold has no meaning for an asynchronous edge.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
