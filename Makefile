@@ -111,13 +111,54 @@ signoff:
 
 # Continuous integration
 
-# The top's benches and mutants run beside the slice flow to save time.
+# CI runs as three lanes with eight threads between them. The flow lane takes
+# the critical path on four threads: the slice through placement, its views,
+# the top through placement and the top's checks. The bench lane (three
+# threads) and the check lane (one thread) run the benches first and then wait
+# for the placements that their checks read, so no stage is built twice or by
+# two makes at once. Every make under a lane runs with -j1 and -S, because
+# ORFS hands the steps of a stage to one make as separate goals, which must
+# run in order and stop at the first failure.
+
+CI_LANES = ci-top ci-early-top ci-checks-top
+CI_MAKE = TIMEFORMAT='$@ took %0R s'; time $(MAKE) -j1 -S --no-print-directory \
+	SLICE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb SLICE_VIEW_SPEF= \
+	GATES_SLICE_DB=$(SLICE_RESULTS)/3_place.odb GATES_TOP_DB=$(TOP_RESULTS)/3_place.odb
+
+.PHONY: $(CI_LANES) ci-slice-place ci-top-place ci-bench-top ci-slice ci-bench-slice ci-checks-slice
+
+# A failed lane lets the others finish, and each step's output is printed
+# whole when the step ends.
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory bench-top SIGNOFF_THREADS=6 > build/ci_bench_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory bench-slice slice-ci slice-check-floorplan-test early top-ci checks SIGNOFF_THREADS=6 \
-		SLICE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb SLICE_VIEW_SPEF= \
-		GATES_SLICE_DB=$(SLICE_RESULTS)/3_place.odb GATES_TOP_DB=$(TOP_RESULTS)/3_place.odb; rest=$$?; \
-	wait $$top; top_status=$$?; \
-	cat build/ci_bench_top.log; \
-	test $$rest -eq 0 -a $$top_status -eq 0
+	$(MAKE) --no-print-directory -j3 -k --output-sync=recurse $(CI_LANES)
+
+# Flow lane
+ci-slice-place:
+	$(CI_MAKE) SLICE_THREADS=4 $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
+
+ci-top-place: ci-slice-place
+	$(CI_MAKE) SLICE_THREADS=4 TOP_THREADS=4 $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+
+ci-top: ci-top-place
+	$(CI_MAKE) TOP_THREADS=4 top-ci
+
+# Bench lane
+ci-bench-top:
+	$(CI_MAKE) SIGNOFF_THREADS=3 bench-top
+
+ci-slice: ci-bench-top ci-slice-place
+	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=3 slice-ci slice-check-floorplan-test early-slice
+
+ci-early-top: ci-slice ci-top-place
+	$(CI_MAKE) SIGNOFF_THREADS=3 early-top
+
+# Check lane
+ci-bench-slice:
+	$(CI_MAKE) SIGNOFF_THREADS=1 bench-slice $(CHECKS_RTL)
+
+ci-checks-slice: ci-bench-slice ci-slice-place
+	$(CI_MAKE) CHECKS_THREADS=1 $(CHECKS_SLICE)
+
+ci-checks-top: ci-checks-slice ci-top-place
+	$(CI_MAKE) CHECKS_THREADS=1 $(CHECKS_TOP)

@@ -3,11 +3,16 @@
 CHECKS_OUT ?= build/checks
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_MACROS = sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
-CHECKS_OPENROAD = openroad -no_init -exit -threads 4
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD = openroad -no_init -exit -threads $(CHECKS_THREADS)
 
-# CI runs CHECKS, sign-off also CHECKS_GATES, whose scan shift through the
-# whole top takes about seven minutes a run
-CHECKS = reset-x reset-x-test reset-x-gates reset-x-gates-test scan-shift-slice scan-shift-slice-test
+# CI runs CHECKS, grouped by the databases that they need, and sign-off also
+# CHECKS_GATES, whose scan shift through the whole top takes about seven
+# minutes a run
+CHECKS_RTL = reset-x reset-x-test
+CHECKS_SLICE = reset-x-gates-test scan-shift-slice scan-shift-slice-test
+CHECKS_TOP = reset-x-gates
+CHECKS = $(CHECKS_RTL) $(CHECKS_SLICE) $(CHECKS_TOP)
 CHECKS_GATES = scan-shift-top scan-shift-top-test
 
 .PHONY: checks checks-gates reset-x reset-x-slice reset-x-top reset-x-test reset-x-gates reset-x-gates-test \
