@@ -52,7 +52,8 @@ modes = ["func", "shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan pins on clk in func: 30% of the core cycle, timed in a single cycle
+# Scan pins on clk in func: 30% of the core cycle, timed in a single cycle.
+# The SDC cuts scan_in in func, so this binds scan_out alone there.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
