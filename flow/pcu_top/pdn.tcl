@@ -1,5 +1,5 @@
-# Top power grid: channel rails, M5 straps in the channels, an M8 and M9 mesh,
-# and stacked vias down to the slices' M5 supply pins
+# Top power grid: channel rails, M5 straps in the channels, an M6 to M9 mesh,
+# and vias down to the slices' M5 supply pins
 source [file join [file dirname [info script]] geometry.tcl]
 
 # Supplies
@@ -17,33 +17,55 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # less its row halos, holds two pairs.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 
-# M8 pairs repeat at a whole fraction of the slice row pitch, so that one pair
-# runs along the middle of each horizontal band and meets its M5 straps there.
-lassign [pcu_top::horizontal_band south] _ south_low _ south_high
-lassign [pcu_top::horizontal_band middle] _ middle_low _ middle_high
-set strap_width 1.6
-set pair_spacing 1.0
-set pair_height [expr {2 * $strap_width + $pair_spacing}]
-set south_centre [expr {($south_low + $south_high) / 2.0}]
-set middle_centre [expr {($middle_low + $middle_high) / 2.0}]
-set pairs_per_slice_row 8
-set m8_pitch [expr {round(($middle_centre - $south_centre) / $pairs_per_slice_row * 1000) / 1000.0}]
-set m8_offset [expr {$south_centre - $pair_height / 2.0}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing \
-  -pitch $m8_pitch -offset $m8_offset
+# Mesh geometry. pdngen counts -offset from the core edge to the centre of
+# the first strap.
+set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([pcu_top::dbu])}]
+lassign [pcu_top::slice_origin 0 0] _ south_row_y
+lassign [pcu_top::slice_origin 0 1] _ north_row_y
+lassign [pcu_top::slice_size] _ slice_height
+set slice_middle [expr {$south_row_y + $slice_height / 2.0}]
+set row_pitch [expr {$north_row_y - $south_row_y}]
+set pair_pitch [expr {round($row_pitch / 24 * 1000) / 1000.0}]
 
-# M9 straps alternate VDD and VSS every 12.5 um, so each rail has a strap every 25 um.
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {12.5 - $strap_width}] \
-  -pitch 25.0 -offset 6.0
+# Horizontal M6 and M8 pairs, 24 to a slice row, one pair of each straddling
+# the middle of every slice. The drop analysis loads each slice supply pin at
+# its midpoint, and with the nearest M6 strap a few um away, the current ran
+# along the 0.12 um M5 pin and took most of the top's 2%. M6 stops at the
+# kit's widest M6 width, 0.544 um.
+set m6_width 0.544
+set m6_spacing 0.072
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $pair_pitch \
+  -offset [expr {fmod($slice_middle - ($m6_width + $m6_spacing) / 2.0 - $core_y, $pair_pitch)}]
+set m8_width 2.0
+set m8_spacing 1.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pair_pitch \
+  -offset [expr {fmod($slice_middle - ($m8_width + $m8_spacing) / 2.0 - $core_y, $pair_pitch)}]
+
+# Vertical M9 straps alternate VSS and VDD every 25/6 um from x = 6.54 um, so
+# the bump rows, VDD every 50 um from x = 19.04 um and VSS 12.5 um east of
+# them, each land on a strap of their rail. M7 straps run at twice that
+# density, since M7 carries each slice's current from M8 down to M6. The
+# spacings are 1 nm short, or pdngen's rounding rejects the pitch (PDN-0175).
+set m9_pitch 8.334
+set m9_width 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width - 0.001}] \
+  -pitch $m9_pitch -offset 6.0
+set m7_pitch [expr {$m9_pitch / 2.0}]
+set m7_width 0.544
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width - 0.001}] \
+  -pitch $m7_pitch -offset 6.0
 
 # Vias. pdngen's default arrays on V6 and V8 break the deck's cut spacing, so
-# those stacks get an explicit cut pitch.
+# those get an explicit cut pitch.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Slices: their M5 supply pins meet the M8 straps that cross them
-define_pdn_grid -macro -cells pcu_slice -name slice -voltage_domains CORE \
-  -halo "$::env(TOP_ROW_HALO_X) $::env(TOP_ROW_HALO_Y) $::env(TOP_ROW_HALO_X) $::env(TOP_ROW_HALO_Y)"
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Slices: their M5 supply pins meet the M6 straps that cross them. The grid
+# has no halo, because a halo takes the vias off the channel row that abuts a
+# slice's south or north edge.
+define_pdn_grid -macro -cells pcu_slice -name slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M5 M6}
