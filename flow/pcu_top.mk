@@ -110,7 +110,7 @@ top-image-routed: $(TOP_RESULTS)/6_final.odb
 top-ci: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=flow CI_SETUP=1 CI_LAYOUT=1 \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl
-	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=func CI_SETUP=1 CI_LAYOUT=0 \
+	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=func CI_SETUP=1 CI_LAYOUT=0 CI_CUT_FROM="scan_in*" \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=shift CI_SETUP=0 CI_LAYOUT=0 \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl

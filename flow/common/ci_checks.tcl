@@ -3,7 +3,8 @@
 #
 # Environment: CI_DB (placed .odb), CI_VARS (the flow's vars.tcl from make
 # vars), CI_SDC (constraints), CI_MODE (the SIGNOFF_MODE to read them in),
-# CI_SETUP (0 or 1, run check_setup), CI_LAYOUT (0 or 1). Exits 1 on any
+# CI_SETUP (0 or 1, run check_setup), CI_LAYOUT (0 or 1); optional CI_CUT_FROM
+# (port patterns whose paths the mode cuts by a false path). Exits 1 on any
 # failure.
 
 foreach var {CI_DB CI_VARS CI_SDC CI_MODE CI_SETUP CI_LAYOUT} {
@@ -50,12 +51,60 @@ foreach line [split $sdc_log \n] {
     fail sdc "$mode: $line"
   }
 }
+# The port that a pin's net comes from through buffers alone, or nothing
+proc buffered_port {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 32 && [llength $net]} {incr depth} {
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports]} {
+      return [get_full_name [lindex $ports 0]]
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
+  }
+  return ""
+}
+
+# An endpoint that only a false path from a CI_CUT_FROM port leaves
+# unconstrained is expected, and any other finding fails
 if {$::env(CI_SETUP)} {
+  set cut_from [expr {[info exists ::env(CI_CUT_FROM)] ? $::env(CI_CUT_FROM) : {}}]
   with_output_to_variable setup_log { check_setup -verbose }
+  set cut 0
   foreach line [split $setup_log \n] {
-    if {[string trim $line] ne ""} {
+    set text [string trim $line]
+    if {$text eq ""} {
+      continue
+    }
+    if {[llength $cut_from] && [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $text]} {
+      continue
+    }
+    set port [buffered_port $text]
+    set expected 0
+    foreach pattern $cut_from {
+      if {$port ne "" && [string match $pattern $port]} {
+        set expected 1
+      }
+    }
+    if {$expected} {
+      incr cut
+    } else {
       fail constrained "$mode: $line"
     }
+  }
+  if {$cut} {
+    puts "NOTE constrained: $mode: $cut endpoints are left unconstrained by the false path from $cut_from"
   }
 }
 if {!$failures} {
