@@ -13,6 +13,8 @@ SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 include flow/pcu_slice.mk
 include flow/pcu_top.mk
 include scripts/checks.mk
+include scripts/cell_kinds.mk
+include eco/eco.mk
 -include scripts/targets.mk
 -include scripts/flat_timing.mk
 
@@ -151,7 +153,7 @@ ci-slice: ci-bench-top ci-slice-place
 	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=3 slice-ci slice-check-floorplan-test early-slice
 
 ci-early-top: ci-slice ci-top-place
-	$(CI_MAKE) SIGNOFF_THREADS=3 early-top
+	$(CI_MAKE) SIGNOFF_THREADS=3 early-top cell-kinds-test count-banned-test kit-update-check-test
 
 # Check lane
 ci-bench-slice:
