@@ -29,7 +29,15 @@ namespace eval pcu_clock_tree {
   # for the fine trim
   variable trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  # and the tap buffer one of these
+  variable tap_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  # and the last pad a detour of one of these, in um
+  variable detour_steps {0 10 20 30 40 50 60 70 80}
   variable insertion {}
+  variable target {}
+  variable keepouts {}
+  variable detours {}
 }
 
 proc pcu_clock_tree::dbu {} {
@@ -403,36 +411,62 @@ proc pcu_clock_tree::pads {tap} {
   return $found
 }
 
-# Replace the pad chain ahead of a tap by one of count buffers
+# Give a tap a chain of count pad buffers. The first pad stands at the tap,
+# so that the spine net sees about the same load whatever the count, and the
+# rest alternate a pad wire away and back. The last pad can go further out on
+# a detour, which lengthens its wires on both sides for the fine trim.
 proc pcu_clock_tree::set_pads {tap count} {
   variable pad_cell
   variable pad_wire
+  variable detours
   set block [ord::get_db_block]
   set inst [$block findInst $tap]
   set input [$inst findITerm A]
   set pads [pads $tap]
-  if {[llength $pads]} {
-    set feed [[[lindex $pads 0] findITerm A] getNet]
-  } else {
-    set feed [$input getNet]
-  }
-  if {[llength $pads] == $count} return
-  $input disconnect
-  foreach pad $pads {
-    set net [output_net $pad]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
+  if {[llength $pads] != $count} {
+    if {[llength $pads]} {
+      set feed [[[lindex $pads 0] findITerm A] getNet]
+    } else {
+      set feed [$input getNet]
+    }
+    $input disconnect
+    foreach pad $pads {
+      set net [output_net $pad]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+    set net $feed
+    for {set index 1} {$index <= $count} {incr index} {
+      set net [output_net [buffer clkpad_${tap}_$index $pad_cell $net 0 0]]
+    }
+    $input connect $net
   }
 
   lassign [centre $inst] x y
   set die_width [expr {[[$block getDieArea] xMax] / double([dbu])}]
   set direction [expr {$x + $pad_wire < $die_width - 10 ? 1 : -1}]
-  set net $feed
-  for {set index 1} {$index <= $count} {incr index} {
-    set offset [expr {(($count - $index) % 2) * $direction * $pad_wire}]
-    set net [output_net [buffer clkpad_${tap}_$index $pad_cell $net [expr {$x + $offset}] $y]]
+  set detour [expr {[dict exists $detours $tap] ? [dict get $detours $tap] : 0.0}]
+  set index 0
+  foreach pad [pads $tap] {
+    set offset [expr {([incr index] - 1) % 2 * $direction * $pad_wire}]
+    if {$index == $count} {
+      set away [expr {$offset == 0 ? -$direction : $direction}]
+      set offset [expr {$offset + $away * $detour}]
+    }
+    place $pad [expr {$x + $offset}] $y
+    # A tap that legalization pushed into a vertical channel has slices on
+    # both sides, and a pad placed over one would only move off it later, with
+    # a longer wire than the trim measured.
+    pcu_top::move_off_slices $pad [keepouts]
   }
-  $input connect $net
+}
+
+proc pcu_clock_tree::keepouts {} {
+  variable keepouts
+  if {![llength $keepouts]} {
+    set keepouts [pcu_top::slice_keepouts]
+  }
+  return $keepouts
 }
 
 proc pcu_clock_tree::legalize {} {
@@ -444,10 +478,11 @@ proc pcu_clock_tree::legalize {} {
 # Pad every tap to the latest register tap, and every slice tap to the same
 # target less the slice's insertion. Each round measures again, since pads
 # and legalization move the arrivals; the pad delay is learnt from the first
-# round. A pad step is some 40 ps at the slow corner, so the last pad of each
-# chain is then sized for the rest.
+# round. A pad step is some 40 ps at the slow corner, so the chains are then
+# trimmed for the rest.
 proc pcu_clock_tree::balance {{rounds 2}} {
   variable insertion
+  variable target
   set insertion [slice_insertion]
   set_propagated_clock [all_clocks]
   set unit {slow 45.0 fast 30.0}
@@ -492,45 +527,127 @@ proc pcu_clock_tree::balance {{rounds 2}} {
   report [tap_arrivals] $target "trimmed"
 }
 
-# Try one pad less, as many and one more, each with every trim cell on its
-# last pad, on all taps at once. Taps don't load each other, so each keeps
-# the choice that leaves the smallest error at the worse corner.
+# Each tap's error at the worse corner, measured with all taps as they stand
+proc pcu_clock_tree::errors {target} {
+  estimate_parasitics -placement
+  return [dict map {tap times} [tap_arrivals] {
+    set worst 0.0
+    dict for {corner time} $times {
+      set worst [expr {max($worst, abs($time - [dict get $target $corner]))}]
+    }
+    set worst
+  }]
+}
+
+# Trim in passes on all taps at once: one pad less, as many and one more,
+# each with every detour of the last pad; every tap cell; every trim cell on
+# the last pad with every detour; every tap cell again. Taps don't load each
+# other, so each keeps the choice that leaves the smallest error at the
+# worse corner.
 proc pcu_clock_tree::trim {arrivals target} {
   variable trim_cells
   variable tap_cell
+  variable pad_cell
+  variable detour_steps
+  variable detours
   set block [ord::get_db_block]
-  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set db [ord::get_db]
+
+  # Pad count and detour
   set counts [dict map {tap times} $arrivals { llength [pads $tap] }]
-  set trials {}
+  dict for {tap count} $counts {
+    [$block findInst $tap] swapMaster [$db findMaster $tap_cell]
+    if {$count} {
+      last_buffer $tap swapMaster [$db findMaster $pad_cell]
+    }
+  }
+  set best {}
   foreach change {-1 0 1} {
-    dict for {tap count} $counts {
-      [$block findInst $tap] swapMaster $tap_master
-      set_pads $tap [expr {max(0, $count + $change)}]
-    }
-    foreach cell $trim_cells {
-      set master [[ord::get_db] findMaster $cell]
+    foreach detour $detour_steps {
       dict for {tap count} $counts {
-        last_buffer $tap swapMaster $master
+        dict set detours $tap $detour
+        set_pads $tap [expr {max(0, $count + $change)}]
       }
-      estimate_parasitics -placement
-      dict for {tap times} [tap_arrivals] {
-        set worst 0.0
-        dict for {corner time} $times {
-          set worst [expr {max($worst, abs($time - [dict get $target $corner]))}]
-        }
-        set key [list [expr {max(0, [dict get $counts $tap] + $change)}] $cell]
-        if {![dict exists $trials $tap] || $worst < [lindex [dict get $trials $tap] 1]} {
-          dict set trials $tap [list $key $worst]
+      dict for {tap error} [errors $target] {
+        if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
+          dict set best $tap [list [list [expr {max(0, [dict get $counts $tap] + $change)}] $detour] $error]
         }
       }
     }
   }
-  dict for {tap trial} $trials {
-    lassign [lindex $trial 0] count cell
-    [$block findInst $tap] swapMaster $tap_master
+  dict for {tap choice} $best {
+    lassign [lindex $choice 0] count detour
+    dict set detours $tap $detour
     set_pads $tap $count
-    last_buffer $tap swapMaster [[ord::get_db] findMaster $cell]
   }
+
+  size_taps $counts $target
+
+  # Cell and detour of the last pad together. Cell delay scales more from
+  # the fast corner to the slow one than wire delay does, so the pair sets
+  # both corners. A tap without pads is its own last buffer.
+  set best {}
+  foreach cell $trim_cells {
+    foreach detour $detour_steps {
+      dict for {tap count} $counts {
+        dict set detours $tap $detour
+        set_pads $tap [llength [pads $tap]]
+        last_buffer $tap swapMaster [$db findMaster $cell]
+      }
+      dict for {tap error} [errors $target] {
+        if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
+          dict set best $tap [list [list $cell $detour] $error]
+        }
+      }
+    }
+  }
+  dict for {tap choice} $best {
+    lassign [lindex $choice 0] cell detour
+    dict set detours $tap $detour
+    set_pads $tap [llength [pads $tap]]
+    last_buffer $tap swapMaster [$db findMaster $cell]
+  }
+  size_taps $counts $target
+}
+
+# Give each tap the tap cell that leaves the smallest error
+proc pcu_clock_tree::size_taps {counts target} {
+  variable tap_cells
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set best {}
+  foreach cell $tap_cells {
+    dict for {tap count} $counts {
+      [$block findInst $tap] swapMaster [$db findMaster $cell]
+    }
+    dict for {tap error} [errors $target] {
+      if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
+        dict set best $tap [list $cell $error]
+      }
+    }
+  }
+  dict for {tap choice} $best {
+    [$block findInst $tap] swapMaster [$db findMaster [lindex $choice 0]]
+  }
+}
+
+# Trim again once the repair buffers are in and legal, since legalization
+# moves pads and taps to make room for them
+proc pcu_clock_tree::retrim {} {
+  variable target
+  estimate_parasitics -placement
+  set arrivals [tap_arrivals]
+  report $arrivals $target "after repair"
+  # A tap without pads can only be made later, so a late one moves the target
+  dict for {tap times} $arrivals {
+    if {[llength [pads $tap]]} continue
+    dict for {corner time} $times {
+      dict set target $corner [expr {max([dict get $target $corner], $time)}]
+    }
+  }
+  trim $arrivals $target
+  legalize
+  report [tap_arrivals] $target "final"
 }
 
 # The last pad of a tap's chain, or the tap itself

@@ -96,16 +96,12 @@ proc pcu_top::vertical_band {column} {
   return [list [expr {$west_x + $width}] 0 $east_x $die_height]
 }
 
-# Repair puts buffers where the Steiner points of long nets fall, often over a
-# slice, and the rows there are cut. Move each such cell just past the nearest
-# slice edge and its row halo, so that legalization finds a row close by.
-proc pcu_top::clear_slices {} {
+# Slice outlines grown by the row halo, as {x1 y1 x2 y2} in DBU
+proc pcu_top::slice_keepouts {} {
   set block [ord::get_db_block]
   set dbu [dbu]
   set halo_x [expr {round($::env(TOP_ROW_HALO_X) * $dbu)}]
   set halo_y [expr {round($::env(TOP_ROW_HALO_Y) * $dbu)}]
-  set core [$block getCoreArea]
-
   set keepouts {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -113,35 +109,48 @@ proc pcu_top::clear_slices {} {
     lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   }
+  return $keepouts
+}
 
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set width [$box getDX]
-    set height [$box getDY]
-    foreach keepout $keepouts {
-      lassign $keepout x1 y1 x2 y2
-      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
-      # Candidate spots west, east, south and north of the keep-out
-      set best {}
-      foreach spot [list \
-          [list [expr {$x1 - $width}] [$box yMin]] \
-          [list $x2 [$box yMin]] \
-          [list [$box xMin] [expr {$y1 - $height}]] \
-          [list [$box xMin] $y2]] {
-        lassign $spot x y
-        if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} continue
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y]
-        }
+# Move a cell that overlaps a keep-out just past its nearest edge, west,
+# east, south or north. Returns 1 if the cell moved.
+proc pcu_top::move_off_slices {inst keepouts} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+    set best {}
+    foreach spot [list \
+        [list [expr {$x1 - $width}] [$box yMin]] \
+        [list $x2 [$box yMin]] \
+        [list [$box xMin] [expr {$y1 - $height}]] \
+        [list [$box xMin] $y2]] {
+      lassign $spot x y
+      if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} continue
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
       }
-      lassign $best distance x y
-      $inst setLocation $x $y
-      incr moved
-      break
     }
+    lassign $best distance x y
+    $inst setLocation $x $y
+    return 1
+  }
+  return 0
+}
+
+# Repair puts buffers where the Steiner points of long nets fall, often over a
+# slice, and the rows there are cut. Each such cell moves just past the
+# nearest slice edge and its row halo, so that legalization finds a row close by.
+proc pcu_top::clear_slices {} {
+  set keepouts [slice_keepouts]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
+    incr moved [move_off_slices $inst $keepouts]
   }
   utl::info FLW 931 "pcu_top: moved $moved cells off the slices"
 }

@@ -23,6 +23,9 @@ estimate_parasitics -placement
 repair_timing_helper
 pcu_top::clear_slices
 detailed_placement
+
+# Final trim, once the repair buffers are legal
+pcu_clock_tree::retrim
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
