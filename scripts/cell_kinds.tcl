@@ -14,7 +14,7 @@ set kinds {
   tie        "ties"
   port       "port buffers: input, output"
   design     "design repair: place, wire, load_slew, fanout"
-  clock      "clock tree: clkbuf_, clkload, delaybuf_, clktrunk_, clktap_, clkpad_"
+  clock      "clock tree: clkbuf_, clkload, delaybuf_, clktrunk_, clknode_, clktap_, clkpad_"
   setup      "setup repair: rebuffer, split, clone"
   hold       "hold buffers: hold"
   placed     "placed cells"
@@ -28,7 +28,7 @@ set kinds {
 set name_rules {
   port   {^(input|output)[0-9]+$}
   design {^(place|wire|load_slew|fanout)[0-9]+$}
-  clock  {^(clkbuf_|clkload[0-9]|delaybuf_[0-9]|clktrunk_|clktap_|clkpad_)}
+  clock  {^(clkbuf_|clkload[0-9]|delaybuf_[0-9]|clktrunk_|clknode_|clktap_|clkpad_|clkretrim_)}
   setup  {^(rebuffer|split|clone)[0-9]+$}
   hold   {^hold[0-9]+$}
 }
