@@ -23,8 +23,8 @@ SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
 
 # Slice views for the top, from the routed slice with its extracted
 # parasitics. CI takes them from the placed slice with estimated ones.
-SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_VIEW_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+SLICE_VIEW_DB ?= $(SLICE_FINAL_RESULTS)/6_final.odb
+SLICE_VIEW_SPEF ?= $(SLICE_FINAL_RESULTS)/6_final.spef
 VIEW_CORNERS = slow typical fast
 
 $(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_SLICE_VIEWS)/pcu_slice_slow.lib $(TOP_SLICE_VIEWS)/pcu_slice_typical.lib $(TOP_SLICE_VIEWS)/pcu_slice_fast.lib &: $(SLICE_VIEW_DB) $(SLICE_SDC) flow/common/write_views.tcl flow/common/write_abstract.tcl
@@ -55,9 +55,9 @@ $(TOP_VIEW_DIR)/pcu_top.lef &: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) $(TOP_SLICE
 views: $(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_VIEW_DIR)/pcu_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pcu_slice $(HANDOFF)/pcu_top
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/pcu_slice/pcu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pcu_slice/pcu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pcu_slice/pcu_slice.spef
+	cp $(SLICE_FINAL_RESULTS)/6_final.gds $(HANDOFF)/pcu_slice/pcu_slice.gds
+	cp $(SLICE_FINAL_RESULTS)/6_final.v $(HANDOFF)/pcu_slice/pcu_slice.v
+	cp $(SLICE_FINAL_RESULTS)/6_final.spef $(HANDOFF)/pcu_slice/pcu_slice.spef
 	cp $(SLICE_SDC) $(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_SLICE_VIEWS)/pcu_slice_pins.tsv $(HANDOFF)/pcu_slice/
 	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/pcu_slice_$(corner).lib) $(HANDOFF)/pcu_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pcu_top/pcu_top.gds
@@ -95,7 +95,7 @@ early-top: $(TOP_RESULTS)/3_place.odb
 
 SIGNOFF_RECORD ?=
 
-signoff-slice: $(SLICE_RESULTS)/6_final.gds
+signoff-slice: $(SLICE_FINAL_RESULTS)/6_final.gds
 	$(SIGNOFF) signoff/pcu_slice.toml --out build/signoff/slice $(SIGNOFF_RECORD)
 
 signoff-top: $(TOP_RESULTS)/6_final.gds

@@ -850,9 +850,15 @@ bump.
 Clock trees
 ===========
 
-Each slice builds its own tree from its ``clk`` pin on the south edge. The SRAM
-clock pins are taken off the macro tree and hung on the register tree, so that
-SRAMs and flops see the same latency.
+Each slice builds its own tree from its ``clk`` pin on the south edge. A trunk
+runs to the core centre, and an H of nodes reaches the centre of each region of a
+4 x 4 grid. Each region node drives one tap for the region's ungated registers,
+the clock gates whose registers lie there (each at the centre of its registers),
+and one tap for each SRAM clock pin. The tree builder buffers only below the
+taps, and a pad chain ahead of each tap brings every register to the same
+arrival at SS and FF. The SRAMs are clocked 60 ps early at SS (40 ps at FF),
+because their inputs need 50 ps of hold and their setup has more than 100 ps to
+spare. The plan and its figures are in ``runs/slice_clock_design.rst``.
 
 The top builds a balanced tree from ``clk`` at the middle of the south edge to the
 eight slice pins and its own flops. The slices are identical, so all eight pins
@@ -911,6 +917,7 @@ After the frozen design signs off, the kit update bans SLVT flip-flops and
 ``XOR2xp5`` and ``XNOR2xp5`` in every Vt, and raises the M1 to M4 wire capacitance
 by 12% in both the layer RC and the extraction rules. A script applies it to a
 copy of the installed platform at build time, so the flow takes its platform
-directory as a variable. The ECO re-closes the routed slice once, which serves all
+directory as a variable. ``doc/kit_update.rst`` lists the banned cells and the
+changed tables. The ECO re-closes the routed slice once, which serves all
 eight copies, then the routed top, against the same limits, and the changed
 instances per level are recorded in ``runs/``.

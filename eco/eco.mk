@@ -18,7 +18,7 @@ KIT_UPDATE_BANNED ?= DFF*_ASAP7_75t_SL DFH*_ASAP7_75t_SL SDF*_ASAP7_75t_SL XOR2x
 KIT_UPDATE_SLICE_DONT_USE = $(SLICE_DONT_USE) $(KIT_UPDATE_BANNED)
 KIT_UPDATE_TOP_DONT_USE = $(TOP_DONT_USE) $(KIT_UPDATE_BANNED)
 
-COUNT_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+COUNT_SLICE_DB ?= $(SLICE_FINAL_RESULTS)/6_final.odb
 COUNT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 
 KIT_UPDATE_CHECK = python3 eco/check_kit_update.py --kit $(KIT_UPDATE_KIT)

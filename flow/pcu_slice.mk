@@ -157,3 +157,5 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.gds ;
 
 .PHONY: slice-cts slice-grt slice-route slice-final
+
+include flow/pcu_slice/eco.mk

@@ -12,7 +12,7 @@ TOP_SLICE_VIEWS ?= build/pcu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/pcu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/pcu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/pcu_slice_fast.lib
-TOP_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+TOP_SLICE_GDS ?= $(SLICE_FINAL_RESULTS)/6_final.gds
 TOP_SLICE_VIEW_FILES = $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
 
 # The top's own units; the slice comes in as its views

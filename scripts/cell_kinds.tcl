@@ -28,7 +28,7 @@ set kinds {
 set name_rules {
   port   {^(input|output)[0-9]+$}
   design {^(place|wire|load_slew|fanout)[0-9]+$}
-  clock  {^(clkbuf_|clkload[0-9]|delaybuf_[0-9]|clktrunk_|clknode_|clktap_|clkpad_|clkretrim_)}
+  clock  {^(clkbuf_|clkload[0-9]|delaybuf_[0-9]|clktrunk_|clknode_|clktap_|clkpad_)}
   setup  {^(rebuffer|split|clone)[0-9]+$}
   hold   {^hold[0-9]+$}
 }

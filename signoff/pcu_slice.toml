@@ -8,8 +8,8 @@ work = "build/pcu_slice"
 
 [files]
 synth = "$work/results/asap7/pcu_slice/base/1_2_yosys.v"
-odb = "$work/results/asap7/pcu_slice/base/6_final.odb"
-gds = "$work/results/asap7/pcu_slice/base/6_final.gds"
+odb = "$work/results/asap7/pcu_slice/eco/6_final.odb"
+gds = "$work/results/asap7/pcu_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -27,7 +27,7 @@ sdc = ["constraints/pcu_top.sdc"]
 [[macro]]
 name = "pcu_slice"
 lef = "$slice/views/pcu_slice.lef"
-gds = "$slice/results/asap7/pcu_slice/base/6_final.gds"
+gds = "$slice/results/asap7/pcu_slice/eco/6_final.gds"
 lib = { slow = "$slice/views/pcu_slice_slow.lib", typical = "$slice/views/pcu_slice_typical.lib", fast = "$slice/views/pcu_slice_fast.lib" }
 
 [[macro]]

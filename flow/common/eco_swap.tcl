@@ -1,0 +1,137 @@
+# Swap-only ECO on a routed, filled block
+#
+# Cells change only for a twin of the same footprint (another Vt), so that
+# every wire stays where it is and nothing is routed again. The incremental
+# global router is never opened here: with it open, a swapped cell's nets
+# lost their detailed wires (181 nets on the slice).
+
+foreach var {ECO_VARS ECO_DB ECO_SDC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_OUT ECO_REPORT ECO_SETUP_MARGIN} {
+  if {![info exists ::env($var)] || $::env($var) eq ""} {
+    puts "ERROR: $var is not set"
+    exit 1
+  }
+}
+source $::env(ECO_VARS)
+set out $::env(ECO_OUT)
+file mkdir $out [file dirname $::env(ECO_REPORT)]
+
+# Design, parasitics and constraints
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+# Layer RC only for the resizer's own checks; every net has extracted parasitics
+source $::env(SET_RC_TCL)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc figures {} {
+  return [list \
+    [format %.1f [worst_slack -corner slow -max]] \
+    [format %.1f [total_negative_slack -corner slow -max]] \
+    [format %.1f [worst_slack -corner fast -min]] \
+    [format %.1f [total_negative_slack -corner fast -min]]]
+}
+
+proc masters {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
+set before [figures]
+set original [masters]
+
+# The level's own swaps, such as the slice's clock trim
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+}
+
+# Setup, by SLVT twins on the worst path at the slow corner, one path at a
+# time. The resizer's own repair_timing crashed here without the placement
+# estimate that it expects.
+proc worst_path {} {
+  set text [with_output_to_variable report {
+    report_checks -path_delay max -corner slow -group_path_count 1 -fields {} -digits 3
+  }]
+  set cells {}
+  set slack {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/\S+ \((\S+)\)$} $line -> inst cell]} {
+      lappend cells $inst $cell
+    }
+    regexp {^\s+([-0-9.]+)\s+slack} $line -> slack
+  }
+  return [list $slack $cells]
+}
+
+set setup_swaps 0
+for {set round 0} {$round < 200} {incr round} {
+  lassign [worst_path] slack cells
+  if {$slack eq "" || $slack >= $::env(ECO_SETUP_MARGIN)} {
+    break
+  }
+  set moved 0
+  foreach {inst cell} $cells {
+    if {[string match {*DF*} $cell] || ![regsub {_ASAP7_75t_[LR]$} $cell {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$twin] 0]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  incr setup_swaps $moved
+}
+utl::info FLW 948 "eco_swap: $setup_swaps cells swapped to SLVT for setup in $round rounds"
+
+set after [figures]
+
+# Nothing may have been added, removed or unrouted
+set changed [masters]
+set swapped 0
+set errors {}
+dict for {name master} $changed {
+  if {![dict exists $original $name]} {
+    lappend errors "cell $name was added"
+  } elseif {[dict get $original $name] ne $master} {
+    incr swapped
+  }
+}
+if {[dict size $changed] != [dict size $original]} {
+  lappend errors "[expr {[dict size $original] - [dict size $changed]}] cells were removed"
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend errors "net [$net getName] has no wire"
+  }
+}
+
+set channel [open $::env(ECO_REPORT) w]
+puts $channel [format "%-34s %10s %10s" "" before after]
+foreach name {"setup worst slack at slow (ps)" "setup total negative slack" "hold worst slack at fast (ps)" "hold total negative slack"} \
+    value $before result $after {
+  puts $channel [format "%-34s %10s %10s" $name $value $result]
+}
+puts $channel "cells swapped $swapped, nothing added, removed or routed again"
+close $channel
+puts [exec cat $::env(ECO_REPORT)]
+
+if {[llength $errors]} {
+  puts "ERROR: [llength $errors] findings, first [lindex $errors 0]"
+  exit 1
+}
+write_db $out/5_route.odb
+write_sdc -no_timestamp $out/5_route.sdc
