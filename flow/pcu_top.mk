@@ -130,7 +130,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/pcu_top/cts.mk flow/pc
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/pcu_top/route.mk flow/pcu_top/global_route.tcl $(TOP_OBJECTS)/vars.tcl
+# Every ORFS stage writes vars.tcl again, so it is only needed here, not newer
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/pcu_top/route.mk flow/pcu_top/global_route.tcl | $(TOP_OBJECTS)/vars.tcl
 	cd $(FLOW_HOME) && source $(abspath $(TOP_OBJECTS))/vars.sh && \
 		openroad -no_init -exit -threads $(TOP_THREADS) $(abspath flow/pcu_top/global_route.tcl) > $(abspath $(TOP_WORK))/grt.log 2>&1
 
