@@ -5,11 +5,13 @@ design = "designs/pcu_slice.json"
 # The flow's work area; -D work=... judges another run of the same flow
 [vars]
 work = "build/pcu_slice"
+# the routed slice after its ECO; -D variant=base judges it as routed
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/pcu_slice/base/1_2_yosys.v"
-odb = "$work/results/asap7/pcu_slice/eco/6_final.odb"
-gds = "$work/results/asap7/pcu_slice/eco/6_final.gds"
+odb = "$work/results/asap7/pcu_slice/$variant/6_final.odb"
+gds = "$work/results/asap7/pcu_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

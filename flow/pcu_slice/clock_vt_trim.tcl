@@ -2,10 +2,14 @@
 #
 # The taps were balanced on placement parasitics. Once routed, the regions
 # around the SRAM block arrived up to 70 ps later than the rest, because their
-# nodes stand at the edges of the macros and their nets go round them. Each
-# tap that arrives more than ECO_CLOCK_LATE ps after the median tap at SS gets
-# its pads, itself and the tree below it swapped to SLVT. A swap between Vt
-# flavours keeps the footprint, so no wire moves.
+# nodes stand at the edges of the macros and their nets go round them. Every
+# other tap that arrives no later than ECO_CLOCK_LATE ps after the median tap
+# at SS gets its pads, itself and the tree below it swapped from LVT to RVT,
+# which brings it some 20 ps closer to the late ones. Making the late taps
+# faster with SLVT instead raised the drop in the row between the fundamental
+# SRAMs, where two of their branches run, from 0.86% to 1.05%. The SRAM taps
+# keep their planned offset. A swap between Vt flavours keeps the footprint,
+# so no wire moves.
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 set clock_late [expr {[info exists ::env(ECO_CLOCK_LATE)] ? $::env(ECO_CLOCK_LATE) : 25.0}]
@@ -43,13 +47,18 @@ proc clock_vt_trim {late} {
   set median [lindex $times [expr {[llength $times] / 2}]]
 
   set swapped 0
-  set trimmed {}
+  set slowed 0
+  set kept {}
   dict for {tap times} $arrivals {
-    if {[dict get $times slow] <= $median + $late} continue
-    lappend trimmed $tap
+    if {[string match clktap_sram_* $tap]} continue
+    if {[dict get $times slow] > $median + $late} {
+      lappend kept [format "%s (%.1f ps)" $tap [dict get $times slow]]
+      continue
+    }
+    incr slowed
     foreach inst [branch_cells $tap] {
       set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin]} continue
+      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin]} continue
       set cell [get_lib_cells -quiet */$twin]
       if {![llength $cell]} {
         error "clock_vt_trim: no library cell $twin"
@@ -59,8 +68,8 @@ proc clock_vt_trim {late} {
       incr swapped
     }
   }
-  utl::info FLW 947 "clock_vt_trim: median tap [format %.1f $median] ps at SS, [llength $trimmed] taps later than\
-    [format %.1f [expr {$median + $late}]] ps, $swapped clock cells swapped to SLVT\n  [join $trimmed "\n  "]"
+  utl::info FLW 947 "clock_vt_trim: median tap [format %.1f $median] ps at SS, $slowed taps slowed with\
+    $swapped clock cells swapped to RVT, [llength $kept] late taps kept\n  [join $kept "\n  "]"
   pcu_clock::report [pcu_clock::tap_arrivals] [pcu_clock::targets $arrivals] "after the Vt trim"
 }
 
