@@ -59,7 +59,8 @@ views: $(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_VIEW_DIR)/pcu_top.lef
 	cp $(SLICE_FINAL_RESULTS)/6_final.v $(HANDOFF)/pcu_slice/pcu_slice.v
 	cp $(SLICE_FINAL_RESULTS)/6_final.spef $(HANDOFF)/pcu_slice/pcu_slice.spef
 	cp $(SLICE_SDC) $(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_SLICE_VIEWS)/pcu_slice_pins.tsv $(HANDOFF)/pcu_slice/
-	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/pcu_slice_$(corner).lib) $(HANDOFF)/pcu_slice/
+	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_SLICE_VIEWS)/pcu_slice_$(corner).lib $(TOP_SLICE_VIEWS)/pcu_slice_$(corner).insertion) \
+		$(HANDOFF)/pcu_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pcu_top/pcu_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pcu_top/pcu_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pcu_top/pcu_top.spef

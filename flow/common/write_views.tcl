@@ -46,6 +46,28 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+# Mean clock arrival at the block's registers, which the parent balances its
+# own registers to. The model's clock tree paths span the earliest and latest
+# sinks, SRAMs clocked early on purpose among them, so their midpoint is not it.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![pcu_clock::is_gate $inst] && ![$master isBlock]} {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend registers $pin
+    }
+  }
+}
+if {[llength $registers]} {
+  worst_slack -max
+  set insertion [lindex [dict values [pcu_clock::mean_arrival $registers]] 0]
+  set channel [open $out/${design}_$corner.insertion w]
+  puts $channel [format "%.1f" $insertion]
+  close $channel
+}
 if {$corner eq "slow"} {
   source [file join [file dirname [info script]] write_abstract.tcl]
 }

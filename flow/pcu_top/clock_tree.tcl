@@ -193,24 +193,23 @@ proc pcu_clock_tree::spine {prefix hub_net lines taps} {
   return $feeds
 }
 
-# Liberty insertion delay of the slice, mid of min and max, per corner in ps
+# Mean clock arrival at the slice's registers, per corner in ps, which the
+# slice's views give beside each Liberty file
 proc pcu_clock_tree::slice_insertion {} {
   set result {}
   foreach name $::env(CORNERS) {
     set files [expr {$name eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
-    set file [lsearch -inline -glob $files *pcu_slice*]
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set at [string first "timing_type : $type" $text]
-      if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
-        error "pcu_clock_tree: no $type in $file"
-      }
-      lappend values $value
+    set file [file rootname [lsearch -inline -glob $files *pcu_slice*]].insertion
+    if {![file readable $file]} {
+      error "pcu_clock_tree: no slice insertion $file"
     }
-    dict set result $name [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    set channel [open $file]
+    set value [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $value]} {
+      error "pcu_clock_tree: no insertion in $file"
+    }
+    dict set result $name $value
   }
   return $result
 }
