@@ -50,3 +50,11 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb
 
 $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.spef: \
 	$(SLICE_ECO_RESULTS)/6_final.gds ;
+
+# The signed-off slice for the documents (doc/images/pcu_slice_routed.png is
+# made here)
+slice-image-routed: $(SLICE_FINAL_RESULTS)/6_final.odb
+	IMAGE_DB=$< IMAGE_OUT=doc/images/pcu_slice_routed.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		$(SLICE_OPENROAD) flow/common/save_image.tcl
+
+.PHONY: slice-image-routed
