@@ -190,3 +190,25 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``flat_timing.rst``
+   * - slice, planned clock tree, route, ECO and sign-off
+     - 312a468
+     - slice
+     - GDS of the ECO variant, whole sign-off: SIGNOFF PASS
+     - +7.8
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 16,939 (cells 5,097, macros 11,842)
+     - ``slice_clock_design.rst``
+   * - top, third route: new grid, scan_mode tree, tap re-trim, on the second slice's views
+     - c83a10c
+     - top
+     - GDS, sign-off of ir, drc, electrical, slack and clocks
+     - -224.5
+     - -16,980
+     - -158.4 (FF, 309 endpoints)
+     - 0
+     - 0 router violations; no deck marker beyond the stock classes in 601 windows
+     - -
+     - ``top_third_route.rst``
