@@ -14,9 +14,9 @@ input, loads the coefficients, gathers the results and holds the register port.
 The routed top (768.48 x 384.24 um, flow of commit 489ca8f): eight slices in
 two rows of four, with the top's own registers, clock trunk and repair buffers
 in the 12 um channels and 10 um strips between them. The slice below (177
-x 177 um, flow of commit c34520a) has its four line-store macros in two
-columns along the west and east edges, facing the core, and the four 64x256
-macros in the south centre. Supply wiring is hidden in both pictures.
+x 177 um, flow of commit 312a468 with its ECO) has its four line-store macros
+in two columns along the west and east edges, facing the core, and the four
+64x256 macros in the south centre. Supply wiring is hidden in both pictures.
 
 ![routed line slice](doc/images/pcu_slice_routed.png)
 
@@ -24,34 +24,37 @@ macros in the south centre. Supply wiring is hidden in both pictures.
 
 Figures that rest on the SRAMs' typical-only timing views are estimates; that
 covers every path into or out of an SRAM and the SRAMs' share of the power.
-Nothing is signed off yet. Both levels have been routed and judged whole by
-`signoff run`, and both end in SIGNOFF OPEN with every miss on the pending list:
-the slice with 26 checks passed and its slack, clocks and electrical open, the
-top with 23 passed and its ir, drc, slack, clocks, electrical and levels open.
+The line slice is signed off: `signoff run` judged its routed and ECO'd
+layout whole, and it ends in SIGNOFF PASS with 28 checks passed. The top is
+not signed off. Its third route has the new power grid, and sign-off's ir,
+drc and clocks pass there, but slack and electrical are open, and its
+`levels` check was not run on that layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 640 Msamples/s (80 per slice) | 640 at the top, 80 per slice | sign-off bench, `+test=workload` of each level |
 | latency | 50 cycles | 46 cycles | sign-off bench, `pcu_top_tb +test=workload` |
-| slice size | about 27,000 cells | 28,727 synthesized, 40,193 placed after scan, tree and repair | slice sign-off, `runs/slice_second_signoff.rst` |
-| slice setup slack at SS, 1.0 GHz | 0 or better | -2.3 ps, one input path (miss, estimate) | slice sign-off |
-| slice hold slack at FF | 0 or better | -15.8 ps on 12 input paths (miss) | slice sign-off |
-| slice clocks | 60 ps clock slew at TT, port registers within 50 ps | 156.8 ps on 15 pins, 71.5 ps (misses) | slice sign-off |
+| slice size | about 27,000 cells | 28,727 synthesized, 38,345 placed after scan, tree and repair | slice sign-off, `runs/slice_clock_design.rst` |
+| slice setup slack at SS, 1.0 GHz | 0 or better | +7.8 ps (estimate) | slice sign-off |
+| slice hold slack at FF | 0 or better | +3.4 ps | slice sign-off |
+| slice clocks | 60 ps clock slew at TT, port registers within 50 ps | 31.4 ps; 31.2, 36.7 and 42.0 ps at SS, TT and FF | slice sign-off |
 | slice starting utilization | 53% | 53.8% with scan flops at the floorplan (cells and macros over the core) | `make targets` |
-| slice final utilization | none stated | 57.2% | `make targets` |
-| slice power in the workload | none stated | 58.7 mW, 46.6 mW of it SRAMs (estimate) | slice sign-off |
-| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.85%; top 28.0% on VDD, 27.5% on VSS in one cell row (miss) | sign-off ir of each level |
-| SLVT share | at most 28% of cells | slice 5.4%, top 16.1% of its own cells, both routed | `make targets` |
+| slice final utilization | none stated | 56.7% | `make targets` |
+| slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
+| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS; top 1.60% and 1.49% | sign-off ir of each level, top's third route |
+| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.1% of its own cells (second route) | `make targets` |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
-| top setup and hold, slices by their views | 0 or better | setup -243.6 ps at SS and hold -76 ps at FF in func, hold -158 ps at SS from `rst_n` in shift (misses) | top sign-off, `runs/top_second_route.rst` |
+| top setup and hold, slices by their views | 0 or better | setup -224.5 ps at SS and hold -158.4 ps at FF in func, setup -3.30 ns and hold -136.8 ps at SS from `rst_n` in shift (misses) | top sign-off of the third route, `runs/top_third_route.rst` |
 | flat setup and hold, both netlists | 0 or better | setup -301.3 ps at SS, hold -146.6 ps at FF (misses) | `make flat-timing`, `runs/flat_timing.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
 The slice figures come from its whole sign-off run on the layout built with the
-flow of commit c34520a, the top's from its run on the layout built with the
-flow of commit 489ca8f, and the benches, coverage and mutants from commit
-0d79e96 onward.
+flow of commit 312a468 and its ECO, the top's from the run of its third route
+(flow of commit c83a10c, on the second slice's views) and, where that run
+judged nothing, from its second route (489ca8f), and the benches, coverage
+and mutants from commit 0d79e96 onward. The flat timing figures are from the
+second routes of both levels.
 
 ## What is closed and what is open
 
@@ -61,29 +64,48 @@ levels, the two self-checking benches with coverage and mutants, the
 constraints of both modes, both levels from RTL to GDS with scan chains, clock
 trees, detailed routing and fill, the hand-off views (`make views`), a flat
 timing run across the hierarchy, and the project's own checks: four-state reset
-and scan shift on the RTL and on both levels' routed netlists (all 68 chains
-of the top with the slice netlist linked in, 32,816 flops), the floorplan and
-scan targets, utilization, SLVT share and outline (`make targets`).
+and scan shift on the RTL and on both levels' routed netlists, the floorplan
+and scan targets, utilization, SLVT share and outline (`make targets`), the
+cell count by kind (`make cell-kinds`), and the kit update's copy, check and
+banned-cell count (`eco/`, `doc/kit_update.rst`).
+
+The line slice is signed off (SIGNOFF PASS, `runs/slice_clock_design.rst`).
+Its clock tree is planned from the floorplan: a trunk to the core centre, an
+H of nodes to 16 regions, a tap per region and per SRAM, clock gates at their
+registers, and pad chains that balance the taps, with the SRAMs clocked 60 ps
+early for their hold. An ECO of Vt swaps on the routed slice trims the taps
+that routing moved and closes setup, so no wire moves.
 
 The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
 Open, each in `signoff/pending` with its figure and cause:
-- Slice: hold -15.8 ps at FF and setup -2.3 ps at SS on input paths, clock
-  slew 156.8 ps and port-register skew 71.5 ps, both from one level-3 clock
-  net that runs 107 um, and 11 signal pins over the slew limit
-  (`runs/slice_second_signoff.rst`).
-- Top: drop of 28% in the one cell row that the slices' macro grid halo cuts
-  off; 1,459 deck markers in the grid's via stacks from M5 to M8; 358 pins
-  over the slew limit behind the unbuffered `scan_mode` port;
-  setup -243.6 ps and hold -76 ps; one clock tap 85 ps late
-  (`runs/top_second_route.rst`). The top's own clock trunk
-  (`runs/top_clock_trunk.rst`) keeps the rest of its registers within about
-  60 ps of each other and level with the slices' registers.
-- Flat timing fails at both corners (`runs/flat_timing.rst`).
-- The top's `levels` check cannot pass while the slice is open.
-- No ECO stage has run on a routed level yet.
+- Top timing: setup -224.5 ps at SS into the slices (slice 0's `rst_n` and
+  the coefficient words) and from `env_ready` and `cap_in`, output setup
+  -161.4 ps at `cap_out[101]`, hold -158.4 ps at FF from the slices' outputs
+  into the south gather row, output hold -70.6 ps at `scan_out[41]`
+  (`runs/top_third_route.rst`). The main cause is that the top's register
+  spine arrives about 85 ps later after routing than the tree stage measured,
+  since it routes round the denser straps of the new grid. The trunk's trim
+  has to measure with global-route parasitics, which needs the tree stage and
+  routing again.
+- Top electrical: 333 pins over the 320 ps slew limit at SS on long
+  capture-bus and repair nets; the scan_mode net is buffered now.
+- Shift setup from `rst_n` (-3.30 ns) comes from the constraints: a 3.0 ns
+  shift input budget plus the clock reference against the 1 ns bound on the
+  reset pins.
+- The top has no ECO stage yet. The slice's swap-only stage cannot add the
+  top's hold buffers, and a stage that reroutes changed nets did not converge
+  on the slice (the router crashed or left shorts against held wires).
+- Flat timing has not been run on the signed-off slice with a top routed on
+  its views; the last run, on the second routes, failed at both corners
+  (`runs/flat_timing.rst`).
+- The top's fourth route, on the signed-off slice's views and balanced to the
+  slice's mean register arrival (commit 312a468), was in detailed routing when
+  these figures were written and has not been judged.
+- The kit-update ECO (banned cells, M1 to M4 capacitance up 12%) has its
+  scripts and checks but has not run on either level.
 - The SDC limits no clock-path slew, so no project script reads it; sign-off's
   clocks check holds clock pins to 60 ps at TT.
 - Four mutants survive, none visible at a port (`runs/mutants.rst`).
@@ -97,12 +119,13 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; the slice through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations with their failing cases |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads (1,001 s in one measured run, 1,606 s on a machine loaded by other runs) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each, then flat timing, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels in `build/views`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC and pin order |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants on both levels |
 | `make slice-final`, `make top-final` | the flow of a level to GDS, restarting from the stage that changed |
+| `make slice-eco-final` | the slice's ECO of Vt swaps on its routed database, to GDS (the variant that signs off) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
 | `make early` | `signoff run --early` on both placed levels |
 | `make targets`, `make flat-timing` | the project's target scripts and flat timing (each with a `-test` target that must fail on a bad input) |
