@@ -11,7 +11,7 @@ input, loads the coefficients, gathers the results and holds the register port.
 
 ![routed top](doc/images/pcu_top_routed.png)
 
-The routed top (768.48 x 384.24 um, flow of commit 489ca8f): eight slices in
+The routed top (768.48 x 384.24 um, third route, flow of commit c83a10c): eight slices in
 two rows of four, with the top's own registers, clock trunk and repair buffers
 in the 12 um channels and 10 um strips between them. The slice below (177
 x 177 um, flow of commit 312a468 with its ECO) has its four line-store macros
