@@ -212,3 +212,14 @@ estimates. Records of the runs that decided something are beside this table.
      - 0 router violations; no deck marker beyond the stock classes in 601 windows
      - -
      - ``top_third_route.rst``
+   * - top timing read path by path, constraints cut scan_in in func
+     - 93d1022
+     - top
+     - sign-off's slack on the second route
+     - -176.7
+     - -14,620
+     - -75.9 (FF, 218 endpoints)
+     - -
+     - -
+     - -
+     - ``top_timing_paths.rst``
