@@ -863,8 +863,10 @@ spare. The plan and its figures are in ``runs/slice_clock_design.rst``.
 The top builds a balanced tree from ``clk`` at the middle of the south edge to the
 eight slice pins and its own flops. The slices are identical, so all eight pins
 get the same arrival, and the top's own registers get that arrival plus the
-slice's insertion delay from its timing view, so that the registers on both sides
-of a slice boundary see the same edge. The insertion delay is recorded in
+slice's insertion delay, so that the registers on both sides of a slice boundary
+see the same edge. The insertion delay is the mean arrival at the slice's
+registers, which each of its timing views writes beside the Liberty file, since
+the model's clock tree paths also span the SRAMs that are clocked early. The insertion delay is recorded in
 ``runs/``. The top's run sees only the slices' timing models, so a project script
 times the flat design, both netlists with their parasitics.
 
