@@ -79,3 +79,29 @@ with it. The hold misses from the slices' outputs into the gather rows
 
 Not run: typical corner, and the shift paths inside the slices beyond what
 the same sessions time.
+
+Third top route with the signed-off slice
+=========================================
+
+``make flat-timing FLAT_TOP_DIR=build/signoff/top_v3`` ran on the top's third
+route (sign-off's netlist and extraction of ``build/signoff/top_v3``) with all
+eight copies of the signed-off slice (``build/signoff/slice``), four threads,
+12 minutes.
+
+.. code-block:: text
+
+   corner mode  setup WNS    setup TNS violating  hold WNS     hold TNS violating  result
+   SS     func   check_setup finds unclocked registers or unconstrained endpoints
+   SS     shift   -3177.0     -16897.6         6    -251.7     -15255.1       357  violated
+   FF     func   check_setup finds unclocked registers or unconstrained endpoints
+   FF     shift   -2739.6     -15051.9         6    -234.7     -51858.1       601  violated
+
+Both ``func`` runs stopped at the script's own check, which fails on any
+unconstrained endpoint: the 68 scan inputs that the ``func`` false path from
+``scan_in`` (commit 93d1022) leaves without a check. CI's check accepts those
+endpoints when they trace through buffers to a ``scan_in`` port; the flat
+script does not yet, so ``func`` has no flat figure on these layouts. In
+``shift`` the worst setup and hold paths start at ``rst_n`` (to
+``u_reg_port/request`` and the reset synchronizers), the constraint misses of
+the top's own sign-off. The top of this run was balanced to the second slice's
+views, not to the signed-off slice's.

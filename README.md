@@ -45,7 +45,7 @@ drc and clocks pass there, but slack and electrical are open, and its
 | SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.1% of its own cells (second route) | `make targets` |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
 | top setup and hold, slices by their views | 0 or better | setup -224.5 ps at SS and hold -158.4 ps at FF in func, setup -3.30 ns and hold -136.8 ps at SS from `rst_n` in shift (misses) | top sign-off of the third route, `runs/top_third_route.rst` |
-| flat setup and hold, both netlists | 0 or better | setup -301.3 ps at SS, hold -146.6 ps at FF (misses) | `make flat-timing`, `runs/flat_timing.rst` |
+| flat setup and hold, both netlists | 0 or better | second routes: setup -301.3 ps at SS, hold -146.6 ps at FF; third top route with the signed-off slice: shift setup -3.18 ns and hold -251.7 ps at SS from `rst_n`, no `func` figure (misses) | `make flat-timing`, `runs/flat_timing.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -54,7 +54,8 @@ flow of commit 312a468 and its ECO, the top's from the run of its third route
 (flow of commit c83a10c, on the second slice's views) and, where that run
 judged nothing, from its second route (489ca8f), and the benches, coverage
 and mutants from commit 0d79e96 onward. The flat timing figures are from the
-second routes of both levels.
+second routes of both levels and from the third top route with the signed-off
+slice.
 
 ## What is closed and what is open
 
@@ -98,8 +99,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - The top has no ECO stage yet. The slice's swap-only stage cannot add the
   top's hold buffers, and a stage that reroutes changed nets did not converge
   on the slice (the router crashed or left shorts against held wires).
-- Flat timing has not been run on the signed-off slice with a top routed on
-  its views; the last run, on the second routes, failed at both corners
+- Flat timing fails. On the third top route with the signed-off slice, the
+  `func` runs stop at the script's own check, which does not yet accept the
+  68 scan inputs that the `func` false path from `scan_in` leaves
+  unconstrained, and `shift` misses setup and hold from `rst_n`
   (`runs/flat_timing.rst`).
 - The top's fourth route, on the signed-off slice's views and balanced to the
   slice's mean register arrival (commit 312a468), was in detailed routing when
