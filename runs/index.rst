@@ -223,3 +223,14 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``top_timing_paths.rst``
+   * - top, fourth route on the signed-off slice
+     - 312a468
+     - top
+     - GDS, sign-off of slack, clocks, electrical, levels and ir
+     - -215.5
+     - -14,600
+     - -141.7 (FF, 332 endpoints)
+     - 0
+     - 0 router violations; deck not run
+     - -
+     - ``top_third_route.rst``

@@ -271,3 +271,55 @@ Not done or not checked
   this run went on, and ``signoff/pcu_top.toml`` now names that slice's ECO
   GDS; this run was judged with the second slice through ``-D slice``.
 
+
+Fourth route, on the signed-off slice
+=====================================
+
+The tree stage, global and detailed routing and the finishing stages were run
+again on the third route's placement, in ``build/pcu_top_v4``, with the
+signed-off slice's views and its GDS, and with the trunk balanced to the
+slice's mean register arrival that the views now give (407.2 ps at SS, 260.9
+ps at FF; commit 312a468). Detailed routing took 65 minutes at eight threads and
+converged to no violation. The slice taps ended 12 to 16 ps late at SS and 14
+to 18 ps early at FF after the trim, since the slice's insertion scales from SS
+to FF unlike the trunk's pads.
+
+``signoff run signoff/pcu_top.toml -D work=build/pcu_top_v4 --only
+slack,clocks,electrical,levels,ir`` (SIGNOFF PARTIAL, ten threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third route (second slice's views)
+     - fourth route (signed-off slice)
+   * - ir, VDD and VSS
+     - 1.60% and 1.49%
+     - 1.61% and 1.50%
+   * - levels
+     - not run
+     - pass (the slice's sign-off says PASS)
+   * - port registers at SS
+     - 39.0 ps
+     - 35.3 ps (clocks pass)
+   * - setup, func SS
+     - -224.5 ps, 199 endpoints
+     - -215.5 ps, 153 endpoints, TNS -14.6 ns
+   * - output setup, func SS
+     - -161.4 ps, 44 ports
+     - -132.6 ps, 46 ports
+   * - hold, func FF
+     - -158.4 ps, 309 endpoints
+     - -141.7 ps, 332 endpoints
+   * - output hold, func FF
+     - -70.6 ps, 31 ports
+     - -61.0 ps, 23 ports
+   * - setup and hold, shift SS
+     - -3.30 ns, -136.8 ps
+     - -3.28 ns, -99.1 ps
+   * - signal slew at SS
+     - 333 pins, worst 0.646 ns
+     - 347 pins, worst 0.65 ns
+
+The misses have the causes of the third route. drc, lvs, routing, power and
+the function checks were not run on this layout.

@@ -27,8 +27,8 @@ covers every path into or out of an SRAM and the SRAMs' share of the power.
 The line slice is signed off: `signoff run` judged its routed and ECO'd
 layout whole, and it ends in SIGNOFF PASS with 28 checks passed. The top is
 not signed off. Its third route has the new power grid, and sign-off's ir,
-drc and clocks pass there, but slack and electrical are open, and its
-`levels` check was not run on that layout.
+drc and clocks pass there. Its fourth route, on the signed-off slice, passes
+ir, clocks and levels, and its slack and electrical are open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,19 +41,19 @@ drc and clocks pass there, but slack and electrical are open, and its
 | slice starting utilization | 53% | 53.8% with scan flops at the floorplan (cells and macros over the core) | `make targets` |
 | slice final utilization | none stated | 56.7% | `make targets` |
 | slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
-| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS; top 1.60% and 1.49% | sign-off ir of each level, top's third route |
+| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS; top 1.61% and 1.50% | sign-off ir of each level, top's fourth route |
 | SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.1% of its own cells (second route) | `make targets` |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
-| top setup and hold, slices by their views | 0 or better | setup -224.5 ps at SS and hold -158.4 ps at FF in func, setup -3.30 ns and hold -136.8 ps at SS from `rst_n` in shift (misses) | top sign-off of the third route, `runs/top_third_route.rst` |
+| top setup and hold, slices by their views | 0 or better | setup -215.5 ps at SS and hold -141.7 ps at FF in func, setup -3.28 ns and hold -99.1 ps at SS from `rst_n` in shift (misses) | top sign-off of the fourth route, `runs/top_third_route.rst` |
 | flat setup and hold, both netlists | 0 or better | second routes: setup -301.3 ps at SS, hold -146.6 ps at FF; third top route with the signed-off slice: shift setup -3.18 ns and hold -251.7 ps at SS from `rst_n`, no `func` figure (misses) | `make flat-timing`, `runs/flat_timing.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
 The slice figures come from its whole sign-off run on the layout built with the
-flow of commit 312a468 and its ECO, the top's from the run of its third route
-(flow of commit c83a10c, on the second slice's views) and, where that run
-judged nothing, from its second route (489ca8f), and the benches, coverage
-and mutants from commit 0d79e96 onward. The flat timing figures are from the
+flow of commit 312a468 and its ECO, the top's from the run of its fourth
+route (flow of commit 312a468, on the signed-off slice) and, for the deck,
+from its third route (c83a10c), and the benches, coverage and mutants from
+commit 0d79e96 onward. The flat timing figures are from the
 second routes of both levels and from the third top route with the signed-off
 slice.
 
@@ -82,18 +82,18 @@ The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 review or a failing test.
 
 Open, each in `signoff/pending` with its figure and cause:
-- Top timing: setup -224.5 ps at SS into the slices (slice 0's `rst_n` and
-  the coefficient words) and from `env_ready` and `cap_in`, output setup
-  -161.4 ps at `cap_out[101]`, hold -158.4 ps at FF from the slices' outputs
-  into the south gather row, output hold -70.6 ps at `scan_out[41]`
-  (`runs/top_third_route.rst`). The main cause is that the top's register
+- Top timing: setup -215.5 ps at SS in the fourth route (into slice 7's
+  `out_ready`, from `cap_in` and `env_ready`), output setup -132.6 ps at
+  `cap_out[101]`, hold -141.7 ps at FF from the slices' outputs into the south
+  gather row, output hold -61.0 ps at `scan_out[35]`
+  (`runs/top_third_route.rst`, `runs/top_timing_paths.rst`). The main cause is that the top's register
   spine arrives about 85 ps later after routing than the tree stage measured,
   since it routes round the denser straps of the new grid. The trunk's trim
   has to measure with global-route parasitics, which needs the tree stage and
   routing again.
-- Top electrical: 333 pins over the 320 ps slew limit at SS on long
+- Top electrical: 347 pins over the 320 ps slew limit at SS on long
   capture-bus and repair nets; the scan_mode net is buffered now.
-- Shift setup from `rst_n` (-3.30 ns) comes from the constraints: a 3.0 ns
+- Shift setup from `rst_n` (-3.28 ns) comes from the constraints: a 3.0 ns
   shift input budget plus the clock reference against the 1 ns bound on the
   reset pins.
 - The top has no ECO stage yet. The slice's swap-only stage cannot add the
@@ -104,9 +104,8 @@ Open, each in `signoff/pending` with its figure and cause:
   68 scan inputs that the `func` false path from `scan_in` leaves
   unconstrained, and `shift` misses setup and hold from `rst_n`
   (`runs/flat_timing.rst`).
-- The top's fourth route, on the signed-off slice's views and balanced to the
-  slice's mean register arrival (commit 312a468), was in detailed routing when
-  these figures were written and has not been judged.
+- The fourth top route was judged only for slack, clocks, electrical, levels
+  and ir; the deck, lvs and the rest ran on the third route.
 - The kit-update ECO (banned cells, M1 to M4 capacitance up 12%) has its
   scripts and checks but has not run on either level.
 - The SDC limits no clock-path slew, so no project script reads it; sign-off's
