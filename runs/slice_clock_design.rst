@@ -262,6 +262,75 @@ applicable. Figures that rest on the SRAMs' typical-only views are estimates.
    * - power in the workload at TT (estimate)
      - 58.7 mW
      - 58.9 mW
+   * - clock latency and skew at SS (sign-off's figures)
+     - 397 ps, 159 ps
+     - 422 ps, 68 ps
+   * - clock power in the workload (estimate)
+     - 4.4 mW
+     - 4.8 mW
    * - placed cells
      - 40,193
      - 38,345
+   * - SLVT share of cells (``make targets``)
+     - 5.4%
+     - 6.5%
+
+The placed cells by kind (``make slice-cell-kinds``) against the 28,727 of
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - synthesis
+     - placed
+     - tree
+     - global route and final
+   * - synthesis logic (294 resized at placement, 345 by the end)
+     - 24,792
+     - 23,123
+     - 23,123
+     - 23,123
+   * - flops, all swapped to scan flops at the floorplan
+     - 3,934
+     - 3,934
+     - 3,934
+     - 3,934
+   * - ties
+     - 1
+     - 392
+     - 392
+     - 392
+   * - port buffers
+     - 0
+     - 147
+     - 147
+     - 147
+   * - design repair (slew, capacitance, fanout)
+     - 0
+     - 1,604
+     - 1,613
+     - 1,801
+   * - clock tree
+     - 0
+     - 0
+     - 745
+     - 745
+   * - setup repair
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold buffers
+     - 0
+     - 0
+     - 7,403
+     - 8,203
+   * - placed cells
+     - 28,727
+     - 29,200
+     - 37,357
+     - 38,345
+
+Synthesis's 1,669 buffers went at global placement, and repair put back 1,604.
+The ECO added no cell.
