@@ -63,7 +63,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the bit-exact reference model, the RTL of both
 levels, the two self-checking benches with coverage and mutants, the
 constraints of both modes, both levels from RTL to GDS with scan chains, clock
-trees, detailed routing and fill, the hand-off views (`make views`), a flat
+trees, detailed routing and fill, the hand-off views (`make views`, last built on the second routes), a flat
 timing run across the hierarchy, and the project's own checks: four-state reset
 and scan shift on the RTL and on both levels' routed netlists, the floorplan
 and scan targets, utilization, SLVT share and outline (`make targets`), the
@@ -81,7 +81,7 @@ The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open (the top's sign-off misses stand in `signoff/pending` with figure and cause):
 - Top timing: setup -215.5 ps at SS in the fourth route (into slice 7's
   `out_ready`, from `cap_in` and `env_ready`), output setup -132.6 ps at
   `cap_out[101]`, hold -141.7 ps at FF from the slices' outputs into the south
