@@ -178,8 +178,11 @@ if {[info exists ::env(ECO_SETUP_PATHS)] && $::env(ECO_SETUP_PATHS) ne ""} {
 # Hold, where a level asks for it: the data cells of each failing path at the
 # fast corner go one Vt slower (SLVT to LVT, LVT to RVT), and a swap that takes
 # the setup through that cell below the margin at the slow corner is undone.
+# A cell takes at most ECO_HOLD_STEPS such steps (one unless the level asks
+# for two, SLVT to RVT).
 set hold_swaps 0
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set steps [expr {[info exists ::env(ECO_HOLD_STEPS)] && $::env(ECO_HOLD_STEPS) ne "" ? $::env(ECO_HOLD_STEPS) : 1}]
   set tried {}
   for {set round 0} {$round < 20} {incr round} {
     set moved 0
@@ -187,8 +190,9 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
       lassign $path endpoint slack cells
       if {$slack >= $::env(ECO_HOLD_MARGIN)} continue
       foreach {inst cell} $cells {
-        if {[dict exists $tried $inst] || [string match {*DF*} $cell] || [string match {*ICG*} $cell]} continue
-        dict set tried $inst 1
+        if {[dict exists $tried $inst] && [dict get $tried $inst] >= $steps} continue
+        if {[string match {*DF*} $cell] || [string match {*ICG*} $cell]} continue
+        dict incr tried $inst
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem flavour]} continue
         set twin [lindex [get_lib_cells -quiet */${stem}[dict get {SL L L R} $flavour]] 0]
         if {$twin eq ""} continue
@@ -196,6 +200,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
         replace_cell [get_cells $inst] $twin
         if {[slack_through $inst max] < $::env(ECO_SETUP_MARGIN)} {
           replace_cell [get_cells $inst] $old
+          dict set tried $inst $steps
         } else {
           incr moved
         }

@@ -1,7 +1,7 @@
 # Timing ECOs on the routed top, each written as a flow variant of its own so
 # that the base variant stays as it was routed. The routing ECO (eco_route)
 # rebuffers the capture bus's port nets, repairs slew, setup and hold with new
-# cells and routes the changed nets again (flow/pcu_top/eco_route.tcl). The
+# cells and routes every net again (flow/pcu_top/eco_route.tcl). The
 # swap ECO (eco) then makes Vt swaps only (flow/common/eco_swap.tcl), so no
 # wire moves: the clock taps first, then setup paths, then hold paths.
 
@@ -11,20 +11,26 @@ TOP_ECO_ROUTE_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_ECO_ROUTE_VARIAN
 TOP_ECO_ROUTE_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_ECO_ROUTE_VARIANT)
 
 # The reset pins' hold into the synchronizers, timed only in shift, needs
-# about 80 ps at FF; a BUFx2 at RVT gives some 12 ps there
-TOP_ECO_RESET_HOLD ?= rst_n 8
+# about 80 ps at FF on rst_n; a BUFx2 at RVT gives some 12 ps there.
+# reg_rst_n missed by 2.3 ps at FF after the last ECO.
+TOP_ECO_RESET_HOLD ?= rst_n 8 reg_rst_n 2
 TOP_ECO_SLEW_MARGIN ?= 10
-# Pins whose access points the new cells took (DRT-1231 in an earlier pass)
-TOP_ECO_RELEASE_PINS ?= u_capture_east/q[38]$$_DFF_P_/SE
+# Drivers over this slew at SS on the flow's extraction take a larger size
+TOP_ECO_SLEW_UPSIZE ?= 280
+# Wide fan-outs shared among copies of their driver: instance and copies
+TOP_ECO_SPLIT ?= u_gather/place7675 3
 # The capture bus's port nets get new repeaters, one every 50 um along the
 # middle channel
 TOP_ECO_BUS_PORTS ?= cap_in* cap_out*
 TOP_ECO_BUS_CELL ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_BUS_STEP ?= 50
-# The first route stops after TOP_ECO_ROUTE_ITERATIONS passes, and each
-# further attempt routes the nets that its markers, or the routing check,
-# named
-TOP_ECO_ROUTE_ITERATIONS ?= 8
+# The route of every net stops after TOP_ECO_ROUTE_ITERATIONS passes, and
+# each further attempt routes the nets that its markers, or the routing check,
+# named, in TOP_ECO_MEND_ITERATIONS passes. The router's own count is final
+# for the route of every net, where nothing is held, so the check after it is
+# for the record; after a mend, which holds the other nets, it decides.
+TOP_ECO_ROUTE_ITERATIONS ?= 64
+TOP_ECO_MEND_ITERATIONS ?= 8
 TOP_ECO_ROUTE_ATTEMPTS ?= 8
 
 .PHONY: top-eco-route top-eco-route-final
@@ -41,7 +47,7 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 		ECO_OUT=$(TOP_ECO_ROUTE_RESULTS) ECO_REPORT=$(TOP_ECO_ROUTE_REPORTS)/eco.rpt \
 		ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_RESET_HOLD="$(TOP_ECO_RESET_HOLD)" \
-		ECO_RELEASE_PINS='$(TOP_ECO_RELEASE_PINS)' ECO_BUS_PORTS='$(TOP_ECO_BUS_PORTS)' \
+		ECO_SLEW_UPSIZE=$(TOP_ECO_SLEW_UPSIZE) ECO_SPLIT='$(TOP_ECO_SPLIT)' ECO_BUS_PORTS='$(TOP_ECO_BUS_PORTS)' \
 		ECO_BUS_CELL=$(TOP_ECO_BUS_CELL) ECO_BUS_STEP=$(TOP_ECO_BUS_STEP) \
 		ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 		$(TOP_OPENROAD) flow/pcu_top/eco_route.tcl > $(TOP_ECO_ROUTE_LOGS)/5_eco.log 2>&1; \
@@ -54,6 +60,7 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 				$(TOP_OPENROAD) flow/common/route_check.tcl > $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log 2>&1 \
 				|| { tail -n 20 $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log; exit 1; }; \
 			grep FLW-097 $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log; \
+			test $$attempt -gt 1 || break; \
 			test -s $(TOP_ECO_ROUTE_RESULTS)/eco_route_mend.txt || break; \
 			mv $(TOP_ECO_ROUTE_RESULTS)/5_route.odb $(TOP_ECO_ROUTE_RESULTS)/5_route_attempt.odb; \
 		elif test $$status -ne 3; then \
@@ -66,7 +73,7 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 		ECO_VARS=$(TOP_OBJECTS)/vars.tcl MEND_DB=$(TOP_ECO_ROUTE_RESULTS)/5_route_input.odb \
 			MEND_NETS=$(TOP_ECO_ROUTE_RESULTS)/eco_route_mend.txt MEND_ROUTED=$(TOP_ECO_ROUTE_RESULTS)/eco_route_nets.txt \
 			MEND_OUT=$(TOP_ECO_ROUTE_RESULTS) MEND_REPORT=$(TOP_ECO_ROUTE_REPORTS)/eco_route_drc_$$attempt.rpt \
-			MEND_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+			MEND_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
 			$(TOP_OPENROAD) flow/common/held_route_mend.tcl > $$log 2>&1; \
 		status=$$?; \
 	done; \
@@ -103,6 +110,9 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 TOP_ECO_MODE ?= func
 TOP_ECO_SETUP_MARGIN ?= 2
 TOP_ECO_HOLD_MARGIN ?= 2
+# A hold cell may go two Vt steps slower: one step left coef_data[12] into
+# row_coef_data[12] 1.7 ps short at FF on an inverter that had gone SLVT to LVT
+TOP_ECO_HOLD_STEPS ?= 2
 TOP_ECO_SETUP_PATHS ?= 300
 TOP_ECO_EDITS ?= flow/pcu_top/eco_edits.tcl
 
@@ -121,7 +131,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars
 		ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 		ECO_OUT=$(TOP_ECO_RESULTS) ECO_REPORT=$(TOP_ECO_REPORTS)/eco.rpt \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-		ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
+		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=$(TOP_ECO_EDITS) \
 		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_ECO_LOGS)/5_eco.log; exit 1; }

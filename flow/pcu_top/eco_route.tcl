@@ -1,10 +1,12 @@
 # Routing ECO on the routed top: slew, setup and hold repair with new cells
 #
 # Repair works on the flow's extracted parasitics, new and changed nets get
-# theirs from the placement estimate, and unchanged cells stay where
-# they are. Only the nets whose pins changed or moved lose their wires and are
-# routed again, with every other net held as fixed metal. Further attempts
-# and the routing check run in sessions of their own (eco.mk).
+# theirs from the placement estimate, and unchanged cells stay where they are.
+# Every signal net is then routed again from a new global route: a route of
+# the changed nets alone, with the others held as fixed metal, left corner
+# spacings that the router does not report against held metal (records in
+# runs/). A route that ends with violations is routed again in sessions of
+# their own, and the result is checked in a fresh session (eco.mk).
 
 foreach var {ECO_VARS ECO_DB ECO_SDC ECO_SPEF_SLOW ECO_SPEF_FAST ECO_OUT ECO_REPORT
     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_RESET_HOLD
@@ -68,6 +70,55 @@ proc snapshot {} {
 
 set before [figures]
 set original [snapshot]
+
+# Drivers near the slew limit on the extraction
+#
+# The flow's repair sized drivers on placement estimates, and the extraction
+# of the fifth route left two of them over the 320 ps limit at SS and some
+# forty within 40 ps of it, most of them broadcast buffers that reach two
+# slices some 190 um apart (a BUFx2 on 60 fF of wire). Each buffer or inverter
+# whose extracted slew at SS exceeds ECO_SLEW_UPSIZE ps takes the drive
+# strength two steps up in its family, in the same Vt.
+set upsized 0
+if {[info exists ::env(ECO_SLEW_UPSIZE)] && $::env(ECO_SLEW_UPSIZE) ne ""} {
+  set ladders {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set resizes {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> size family vt]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
+    if {$slew <= $::env(ECO_SLEW_UPSIZE)} continue
+    set ladder [dict get $ladders $family]
+    set step [lsearch -exact $ladder $size]
+    if {$step < 0} continue
+    set twin ""
+    foreach next [lrange $ladder [expr {$step + 1}] [expr {$step + 2}]] {
+      set name ${next}_ASAP7_75t_$vt
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && [llength [get_lib_cells -quiet */$name]]} {
+        set twin $name
+      }
+    }
+    if {$twin ne ""} {
+      lappend resizes [$inst getName] $twin $slew
+    }
+  }
+  foreach {name twin slew} $resizes {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    utl::info FLW 956 "eco_route: [format %.1f $slew] ps at $name/Y, now $twin"
+    incr upsized
+  }
+}
 
 # Capture bus port nets
 #
@@ -219,6 +270,50 @@ foreach {from to} $bus_runs {
 utl::info FLW 954 "eco_route: capture bus, $bus_removed repeaters removed, $bus_added placed along the channel,\
   [llength $bus_skipped] ports left as they were: $bus_skipped"
 
+# Wide fan-outs named in ECO_SPLIT (driver and group count): the loads,
+# taken in order of x, are shared among that many copies of the driver's
+# cell, each placed at the centre of its loads. The gather's load enable
+# from env_ready drove 30 loads from one BUFx16f over 72 ps of wire, with
+# 219 ps of slew at its far loads.
+set split_added 0
+set split_nets {}
+if {[info exists ::env(ECO_SPLIT)]} {
+  foreach {name groups} $::env(ECO_SPLIT) {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+      puts "ERROR: no instance $name to split"
+      exit 1
+    }
+    set net [[$driver findITerm Y] getNet]
+    lappend split_nets [$net getName]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [list [lindex [pin_location $term] 0] [lindex [pin_location $term] 1] [pin_name $term]]
+      }
+    }
+    set loads [lsort -real -index 0 $loads]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+    for {set group 0} {$group * $size < [llength $loads]} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach member $members {
+        lassign $member u v pin
+        set x [expr {$x + $u / [llength $members]}]
+        set y [expr {$y + $v / [llength $members]}]
+        lappend pins [sta::find_pin $pin]
+      }
+      set index [incr split_added]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_split_$index -net_name eco_split_net_$index
+    }
+    utl::info FLW 957 "eco_route: [llength $loads] loads of $name shared among $group copies"
+  }
+}
+
 # Changed and new nets take the placement estimate, and every unchanged net
 # the extraction again. With the incremental global route open, removing a
 # repeater crashed the router on the merged nets (GlobalRouter::removeNet),
@@ -229,8 +324,8 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
-# The extraction still names the port nets that the chains cut short, so
-# these take the estimate again
+# The extraction still names the port nets that the chains cut short, and the
+# split nets, so these take the estimate again
 set bus_nets {}
 foreach {from to} $bus_runs {
   dict set bus_nets [[$from getNet] getName] 1
@@ -241,6 +336,9 @@ foreach inst [$block getInsts] {
     dict set bus_nets [[[$inst findITerm A] getNet] getName] 1
     dict set bus_nets [[[$inst findITerm Y] getNet] getName] 1
   }
+}
+foreach name $split_nets {
+  dict set bus_nets $name 1
 }
 foreach name [dict keys $bus_nets] {
   est::estimate_parasitic_net [sta::find_net $name]
@@ -341,60 +439,39 @@ dict for {name state} $original {
     }
   }
 }
+# Every signal net loses its wires and is routed again from a new global
+# route, with the resistance-aware weighting of the flow's own global route,
+# so that the router sees every wire as its own. A route of the changed nets
+# alone, with the rest held as fixed metal, left 26 corner spacings and
+# end-of-line markers against held metal after five attempts.
 set rerouted 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net ne "NULL" && ![$net isSpecial]} {
     incr rerouted
-  }
-}
-
-# Guides for every net; the detailed wires stay, and the held nets' guides are
-# put aside in the route below
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
-
-# Nets to route are those without wires
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-utl::info FLW 950 "eco_route: [dict get $counts added] cells added, [dict get $counts removed] removed,\
-  [dict get $counts changed] moved or resized, $unrouted nets to route"
-
-# Detailed route of the nets without wires, with every other net held. A new
-# cell can take the access points of an untouched neighbour's
-# pin, and the router then stopped with DRT-1231 some ten minutes in. The nets
-# of the pins named in ECO_RELEASE_PINS lose their wires too, so that the
-# router routes them again.
-if {[info exists ::env(ECO_RELEASE_PINS)]} {
-  foreach pin_name $::env(ECO_RELEASE_PINS) {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      utl::warn FLW 951 "eco_route: no pin $pin_name to release"
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    utl::info FLW 952 "eco_route: wires of [$net getName] go for $pin_name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
 set routed {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    dict set routed [$net getName] 1
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
+  dict set routed [$net getName] 1
 }
+utl::info FLW 950 "eco_route: [dict get $counts added] cells added, [dict get $counts removed] removed,\
+  [dict get $counts changed] moved or resized, $rerouted nets changed, [dict size $routed] nets to route"
 set channel [open $out/eco_route_nets.txt w]
 foreach name [dict keys $routed] {
   puts $channel $name
 }
 close $channel
+
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+global_route -congestion_iterations 10 -allow_congestion -resistance_aware -verbose \
+  -congestion_report_file $out/eco_route_congestion.rpt
 
 set channel [open $::env(ECO_REPORT) w]
 puts $channel "func, SS and FF, flow parasitics for unchanged nets and placement estimates for the others"
@@ -404,16 +481,21 @@ foreach name {"setup worst slack at slow (ps)" "setup total negative slack" "hol
   puts $channel [format "%-34s %10s %10s %10s" $name $value $middle $result]
 }
 puts $channel "capture bus: $bus_removed repeaters removed, $bus_added buffers placed along the channel"
+puts $channel "drivers upsized for slew: $upsized, split buffers: $split_added"
 puts $channel "cells added [dict get $counts added], removed [dict get $counts removed],\
-  moved or resized [dict get $counts changed], nets routed [dict size $routed]"
+  moved or resized [dict get $counts changed], nets changed $rerouted, nets routed [dict size $routed]"
 close $channel
 puts [exec cat $::env(ECO_REPORT)]
 
-# A route that ends with violations is written as it stands, with the nets
-# that its markers name, for another attempt in a session of its own
-# (held_route_mend.tcl)
-set_propagated_clock [all_clocks]
-set violations [held_route::route $routed $out/eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
+# The router writes access points back for every pin; those of the first
+# route go. A route that ends with violations is written as it stands, with
+# the nets that its markers name, for another attempt in a session of its own
+# (held_route_mend.tcl).
+foreach term [$block getITerms] {
+  $term clearPrefAccessPoints
+}
+detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+set violations [detailed_route_num_drvs]
 write_sdc -no_timestamp $out/5_route.sdc
 if {$violations > 0} {
   write_db $out/5_route_attempt.odb
