@@ -36,6 +36,9 @@ TOP_KIT_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 # stage swaps alone unless TOP_KIT_ECO_BUFFERS is raised
 TOP_KIT_ECO_BUFFERS ?= 0
 TOP_KIT_ECO_ROUTE_ITERATIONS ?= 8
+# 1 routes every signal net again once cells are added, as the frozen top's
+# routing ECO does, in place of the route of the changed nets among held ones
+TOP_KIT_ECO_ROUTE_ALL ?= 0
 # Swaps of the level's own ahead of the repair, such as the clock tap trim
 # (flow/pcu_top/clock_vt_trim.tcl). The clock tree stays frozen by default:
 # on the routing ECO's database the trim moved one slice pad to SLVT and
@@ -98,7 +101,8 @@ top-kit-eco-before: $(TOP_KIT_ECO_REPORTS)/timing_before_func.rpt $(TOP_KIT_ECO_
 TOP_KIT_ECO_SETTINGS = ECO_SETUP_MARGIN=$(TOP_KIT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_KIT_ECO_HOLD_MARGIN) \
 	ECO_HOLD_GUARD=$(TOP_KIT_ECO_HOLD_GUARD) ECO_BUFFER_CELL=$(TOP_KIT_ECO_BUFFER_CELL) \
 	ECO_HOLD_CELL=$(TOP_KIT_ECO_HOLD_CELL) ECO_BUFFERS=$(TOP_KIT_ECO_BUFFERS) \
-	ECO_ROUTE_ITERATIONS=$(TOP_KIT_ECO_ROUTE_ITERATIONS) ECO_EDITS_TCL=$(TOP_KIT_ECO_EDITS)
+	ECO_ROUTE_ITERATIONS=$(TOP_KIT_ECO_ROUTE_ITERATIONS) ECO_ROUTE_ALL=$(TOP_KIT_ECO_ROUTE_ALL) \
+	ECO_EDITS_TCL=$(TOP_KIT_ECO_EDITS)
 
 $(TOP_KIT_ECO_WORK)/eco_settings.txt: settings-force
 	$(call settings,$@,'$(TOP_KIT_ECO_START)' '$(TOP_KIT_ECO_SETTINGS)')

@@ -216,7 +216,12 @@ set route_attempts 0
 if {[llength $moved_cells] || [llength $buffer_plan]} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
+  # With ECO_ROUTE_ALL set, every signal net is routed again after the
+  # legalization (see below), and no incremental global route is opened
+  set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+  if {!$route_all} {
+    global_route -start_incremental
+  }
 
   foreach {cause loads location} $buffer_plan {
     set index [dict incr buffers $cause]
@@ -245,54 +250,89 @@ if {[llength $moved_cells] || [llength $buffer_plan]} {
   check_placement -verbose
 
   lassign [changes $original] moved_cells dirty_nets
-  foreach name $dirty_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  global_route -end_incremental
-
-  # The short nets of the cells that abut a new or resized one are routed
-  # too, so that the router may move their metal at the new pins. Held, such
-  # a via stood at a corner spacing from a new buffer's output in the slice's
-  # ECO. Clock and wide nets stay held.
-  set routed {}
-  foreach name $dirty_nets {
-    dict set routed $name 1
-  }
-  set near [expr {[$block getDbUnitsPerMicron] / 2}]
-  foreach name $moved_cells {
-    set box [[$block findInst $name] getBBox]
-    set x1 [expr {[$box xMin] - $near}]
-    set y1 [expr {[$box yMin] - $near}]
-    set x2 [expr {[$box xMax] + $near}]
-    set y2 [expr {[$box yMax] + $near}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} continue
-      if {[[$inst getMaster] isBlock]} continue
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 4} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set routed [$net getName] 1
+  if {$route_all} {
+    # Every signal net loses its wires and is routed again from a new global
+    # route, as in the frozen top's routing ECO: the router then sees every
+    # wire as its own, which a route among held nets does not
+    foreach name $dirty_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        incr rerouted
       }
     }
-  }
+    set routed {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      dict set routed [$net getName] 1
+    }
+    set_propagated_clock [all_clocks]
+    global_route -congestion_iterations 10 -allow_congestion -resistance_aware
+    foreach term [$block getITerms] {
+      $term clearPrefAccessPoints
+    }
+    set route_attempts 1
+    detailed_route -output_drc $reports/kit_eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      write_db $out/5_route-failed.odb
+      puts "ERROR: $violations routing violations are left, see $reports/kit_eco_route_drc.rpt"
+      exit 1
+    }
+    utl::info FLW 974 "kit eco: [dict size $routed] nets routed again, $rerouted of them changed"
+  } else {
+    foreach name $dirty_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    global_route -end_incremental
 
-  set_propagated_clock [all_clocks]
-  # One attempt in this session: the router keeps its first view of the
-  # database, so another attempt needs a session of its own
-  set route_attempts 1
-  set violations [held_route::route $routed $reports/kit_eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
-  if {$violations > 0} {
-    write_db $out/5_route-failed.odb
-    puts "ERROR: $violations routing violations are left, see $reports/kit_eco_route_drc.rpt"
-    exit 1
+    # The short nets of the cells that abut a new or resized one are routed
+    # too, so that the router may move their metal at the new pins. Held, such
+    # a via stood at a corner spacing from a new buffer's output in the slice's
+    # ECO. Clock and wide nets stay held.
+    set routed {}
+    foreach name $dirty_nets {
+      dict set routed $name 1
+    }
+    set near [expr {[$block getDbUnitsPerMicron] / 2}]
+    foreach name $moved_cells {
+      set box [[$block findInst $name] getBBox]
+      set x1 [expr {[$box xMin] - $near}]
+      set y1 [expr {[$box yMin] - $near}]
+      set x2 [expr {[$box xMax] + $near}]
+      set y2 [expr {[$box yMax] + $near}]
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} continue
+        if {[[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 4} continue
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          dict set routed [$net getName] 1
+        }
+      }
+    }
+
+    set_propagated_clock [all_clocks]
+    # One attempt in this session: the router keeps its first view of the
+    # database, so another attempt needs a session of its own
+    set route_attempts 1
+    set violations [held_route::route $routed $reports/kit_eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
+    if {$violations > 0} {
+      write_db $out/5_route-failed.odb
+      puts "ERROR: $violations routing violations are left, see $reports/kit_eco_route_drc.rpt"
+      exit 1
+    }
   }
 
   filler_placement $::env(FILL_CELLS)
