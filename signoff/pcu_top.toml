@@ -10,7 +10,7 @@ patience = 3
 [vars]
 work = "build/pcu_top"
 slice = "build/pcu_slice"
-variant = "eco"
+variant = "eco_fix"
 
 [files]
 synth = "$work/results/asap7/pcu_top/base/1_2_yosys.v"

@@ -102,8 +102,6 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_INPUT)/6_final.spef
 TOP_ECO_SPEF_FAST ?= $(TOP_ECO_INPUT)/6_final.spef
 
-# The top that signs off is this variant
-TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 # The flow's mode times scan_en into every SE pin at the core rate, which no
 # sign-off mode does, so the ECO repairs func
@@ -146,3 +144,75 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef: \
 	$(TOP_ECO_RESULTS)/6_final.gds ;
+
+# Last fixes with new cells after the swap ECO (flow/pcu_top/eco_fix.tcl):
+# repeaters on nets whose far pins the route of every net left over the slew
+# target, and hold cells where no swap mends. Only the changed nets are routed,
+# among held ones, so the fresh-session routing check decides after every
+# attempt, and each further attempt routes the nets that it named.
+TOP_FIX_VARIANT = eco_fix
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FIX_VARIANT)
+TOP_FIX_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FIX_VARIANT)
+TOP_FIX_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_FIX_VARIANT)
+TOP_FIX_SLEW_TARGET ?= 315
+TOP_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
+TOP_FIX_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+TOP_FIX_HOLD_MARGIN ?= 2
+TOP_FIX_SETUP_GUARD ?= 40
+TOP_FIX_ATTEMPTS ?= 6
+
+# The top that signs off is this variant
+TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
+
+.PHONY: top-eco-fix top-eco-fix-final
+
+top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
+
+$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
+		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	mkdir -p $(TOP_FIX_LOGS) $(TOP_FIX_REPORTS)
+	rm -f $(TOP_FIX_RESULTS)/5_route*.odb $(TOP_FIX_LOGS)/5_*.log
+	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+		ECO_OUT=$(TOP_FIX_RESULTS) ECO_REPORT=$(TOP_FIX_REPORTS)/eco.rpt \
+		ECO_SLEW_CELL=$(TOP_FIX_SLEW_CELL) ECO_SLEW_TARGET=$(TOP_FIX_SLEW_TARGET) \
+		ECO_HOLD_CELL=$(TOP_FIX_HOLD_CELL) ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_FIX_SETUP_GUARD) \
+		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
+		$(TOP_OPENROAD) flow/pcu_top/eco_fix.tcl > $(TOP_FIX_LOGS)/5_eco.log 2>&1; \
+	status=$$?; attempt=1; log=$(TOP_FIX_LOGS)/5_eco.log; \
+	while true; do \
+		if test $$status -eq 0; then \
+			CHECK_DB=$(TOP_FIX_RESULTS)/5_route.odb CHECK_NETS=$(TOP_FIX_RESULTS)/eco_route_nets.txt \
+				CHECK_REPORT=$(TOP_FIX_REPORTS)/route_check_$$attempt.rpt \
+				CHECK_NAMED=$(TOP_FIX_RESULTS)/eco_route_mend.txt \
+				$(TOP_OPENROAD) flow/common/route_check.tcl > $(TOP_FIX_LOGS)/5_check_$$attempt.log 2>&1 \
+				|| { tail -n 20 $(TOP_FIX_LOGS)/5_check_$$attempt.log; exit 1; }; \
+			grep FLW-097 $(TOP_FIX_LOGS)/5_check_$$attempt.log; \
+			test -s $(TOP_FIX_RESULTS)/eco_route_mend.txt || break; \
+			mv $(TOP_FIX_RESULTS)/5_route.odb $(TOP_FIX_RESULTS)/5_route_attempt.odb; \
+		elif test $$status -ne 3; then \
+			tail -n 20 $$log; exit 1; \
+		fi; \
+		test $$attempt -lt $(TOP_FIX_ATTEMPTS) \
+			|| { echo "the routed nets still break rules after $$attempt attempts, see $$log"; exit 1; }; \
+		attempt=$$((attempt + 1)); log=$(TOP_FIX_LOGS)/5_mend_$$attempt.log; \
+		mv $(TOP_FIX_RESULTS)/5_route_attempt.odb $(TOP_FIX_RESULTS)/5_route_input.odb; \
+		ECO_VARS=$(TOP_OBJECTS)/vars.tcl MEND_DB=$(TOP_FIX_RESULTS)/5_route_input.odb \
+			MEND_NETS=$(TOP_FIX_RESULTS)/eco_route_mend.txt MEND_ROUTED=$(TOP_FIX_RESULTS)/eco_route_nets.txt \
+			MEND_OUT=$(TOP_FIX_RESULTS) MEND_REPORT=$(TOP_FIX_REPORTS)/eco_route_drc_$$attempt.rpt \
+			MEND_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
+			$(TOP_OPENROAD) flow/common/held_route_mend.tcl > $$log 2>&1; \
+		status=$$?; \
+	done; \
+	rm -f $(TOP_FIX_RESULTS)/5_route_input.odb; \
+	echo "route attempts: $$attempt" >> $(TOP_FIX_REPORTS)/eco.rpt
+	cat $(TOP_FIX_REPORTS)/eco.rpt
+
+top-eco-fix-final: $(TOP_FIX_RESULTS)/6_final.gds
+
+$(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-finish > $(TOP_WORK)/eco_fix_final.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-gds > $(TOP_WORK)/eco_fix_gds.log 2>&1
+
+$(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6_final.spef: \
+	$(TOP_FIX_RESULTS)/6_final.gds ;

@@ -16,9 +16,16 @@ foreach line [split $report \n] {
   }
 }
 
+# A driver may be a slice's output pin, which has no twin and is left alone
 set slew_swaps 0
+set blocks 0
 foreach inst [dict keys $drivers] {
-  set cell [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+  set cell [get_property [get_cells $inst] ref_name]
+  if {![string match *_ASAP7_75t_* $cell]} {
+    incr blocks
+    utl::info FLW 948 "eco_swap: $inst ($cell) drives a net over the slew limit and has no twin"
+    continue
+  }
   if {[string match {*DF*} $cell] || ![regsub {_ASAP7_75t_[LR]$} $cell {_ASAP7_75t_SL} twin]} continue
   set old [lindex [get_lib_cells */$cell] 0]
   replace_cell [get_cells $inst] [lindex [get_lib_cells */$twin] 0]

@@ -1,0 +1,297 @@
+# Last fixes on the routed top after the swap ECO: new cells where no swap mends
+#
+# The route of every net in the routing ECO puts some long nets on the lower,
+# more resistive layers, where the far pins of a 200 um net see up to 365 ps
+# of slew behind an SLVT BUFx16f, and leaves a few hold misses whose data
+# cells are RVT already or registers. Here, on the swap ECO's database and its
+# extraction:
+# * a net with a load over ECO_SLEW_TARGET ps at SS (a little below the
+#   320 ps limit, since the repeaters' own nets are routed afresh) gets a
+#   repeater (ECO_SLEW_CELL) that drives those loads, placed on the
+#   net's own route at the point whose distances to the driver and to the
+#   loads' centre are most nearly equal, away from the slices;
+# * an endpoint short of ECO_HOLD_MARGIN at FF gets a hold cell
+#   (ECO_HOLD_CELL) at its pin, where setup to it at SS has ECO_SETUP_GUARD
+#   ps to spare.
+# The new cells are legalized with every other cell locked, and only the nets
+# that changed are routed, with every other net held (held_route.tcl). Further
+# attempts and the fresh-session routing check run in sessions of their own
+# (eco.mk), since the router does not report corner spacing against held metal.
+
+foreach var {ECO_VARS ECO_DB ECO_SDC ECO_SPEF ECO_OUT ECO_REPORT ECO_SLEW_CELL ECO_SLEW_TARGET
+    ECO_HOLD_CELL ECO_HOLD_MARGIN ECO_SETUP_GUARD ECO_ROUTE_ITERATIONS} {
+  if {![info exists ::env($var)] || $::env($var) eq ""} {
+    puts "ERROR: $var is not set"
+    exit 1
+  }
+}
+source $::env(ECO_VARS)
+source [file join [file dirname [info script]] .. common held_route.tcl]
+set out $::env(ECO_OUT)
+file mkdir $out [file dirname $::env(ECO_REPORT)]
+
+# Design and parasitics
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+source $::env(SET_RC_TCL)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc figures {} {
+  return [list \
+    [format %.1f [worst_slack -corner slow -max]] \
+    [format %.1f [worst_slack -corner fast -min]] \
+    [sta::max_slew_violation_count]]
+}
+
+proc pin_point {term} {
+  set box [$term getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set ::block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc over_block {point} {
+  lassign $point x y
+  foreach box $::block_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] 1
+}
+
+# Slew: loads over the target, by net. The design-wide limit set here is
+# tighter than the cells' own, so that every pin is held to it.
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+set before [figures]
+set text [with_output_to_variable report {
+  report_check_types -max_slew -violators -digits 1
+}]
+set slow_loads {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit slew]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  # A slice's input pin has no limit of its own, and the tighter design-wide
+  # one set here would list it
+  if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} continue
+  if {[$term isOutputSignal]} {
+    # The driver itself: every load of the net
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        dict set slow_loads [$net getName] [$load getInst] [$load getMTerm] 1
+      }
+    }
+  } else {
+    dict set slow_loads [$net getName] [$term getInst] [$term getMTerm] 1
+  }
+}
+
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set slew_cell [lindex [get_lib_cells */$::env(ECO_SLEW_CELL)] 0]
+set slew_added 0
+dict for {name loads} $slow_loads {
+  set net [$block findNet $name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      }
+    }
+  }
+  if {$driver eq "" || [$net getWire] eq "NULL"} {
+    utl::warn FLW 981 "eco_fix: net $name has no driver or no wire, left as it is"
+    continue
+  }
+  set pins {}
+  set x 0
+  set y 0
+  dict for {inst terms} $loads {
+    dict for {mterm -} $terms {
+      set term [$inst findITerm [$mterm getName]]
+      lassign [pin_point $term] u v
+      incr x $u
+      incr y $v
+      lappend pins [sta::find_pin "[$inst getName]/[$mterm getName]"]
+    }
+  }
+  set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  set source [pin_point $driver]
+  # The point of the route, off the slices, that halves the way best
+  set best ""
+  set best_gap 0
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      foreach point [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]] {
+        if {[over_block $point]} continue
+        set gap [expr {abs([distance $source $point] - [distance $point $centre])}]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $point
+          set best_gap $gap
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 982 "eco_fix: net $name has no route point off the slices, left as it is"
+    continue
+  }
+  set index [incr slew_added]
+  insert_buffer -buffer_cell $slew_cell -load_pins $pins \
+    -location [list [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]] \
+    -buffer_name eco_fix_slew_$index -net_name eco_fix_slew_net_$index
+  utl::info FLW 983 "eco_fix: $name, [llength $pins] loads over the slew limit, repeater at\
+    [format {%.1f %.1f} [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]] um"
+}
+
+# Hold: endpoints short at FF, one cell each where setup allows
+set ::eco_margin $::env(ECO_HOLD_MARGIN)
+set text [with_output_to_variable report {
+  report_checks -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::eco_margin -format end -digits 3
+}]
+set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+set hold_added 0
+set hold_skipped {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)(?:\s+\(\S+\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set ::eco_to $pin
+  set setup_text [with_output_to_variable setup_report {
+    report_checks -path_delay max -corner slow -to $::eco_to -fields {} -digits 3
+  }]
+  if {![regexp {([-0-9.]+)\s+slack} $setup_report -> setup] || $setup < $::env(ECO_SETUP_GUARD)} {
+    lappend hold_skipped $name
+    continue
+  }
+  set term [sta::sta_to_db_pin $pin]
+  lassign [pin_point $term] u v
+  set index [incr hold_added]
+  insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+    -location [list [expr {double($u) / $dbu}] [expr {double($v) / $dbu}]] \
+    -buffer_name eco_fix_hold_$index -net_name eco_fix_hold_net_$index
+  utl::info FLW 984 "eco_fix: hold cell at $name (hold $slack ps at FF, setup $setup ps at SS)"
+}
+if {[llength $hold_skipped]} {
+  utl::warn FLW 985 "eco_fix: no hold cell where setup cannot spare it: $hold_skipped"
+}
+
+# New cells are legalized around the locked others
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The new cells' nets lose their wires, and those of the nets that they cut
+set routed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed [$net getName] 1
+  }
+}
+set channel [open $out/eco_route_nets.txt w]
+foreach name [dict keys $routed] {
+  puts $channel $name
+}
+close $channel
+
+# Guides for every net; the held nets' guides are put aside in the route
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
+
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+foreach name [dict keys $routed] {
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+set after [figures]
+
+set channel [open $::env(ECO_REPORT) w]
+puts $channel "func, SS and FF, extraction for unchanged nets and placement estimates for the others"
+puts $channel [format "%-34s %10s %10s" "" before after]
+foreach name {"setup worst slack at slow (ps)" "hold worst slack at fast (ps)" "slew violations"} \
+    value $before result $after {
+  puts $channel [format "%-34s %10s %10s" $name $value $result]
+}
+puts $channel "repeaters for slew $slew_added, hold cells $hold_added, hold endpoints left for setup [llength $hold_skipped]"
+puts $channel "nets routed [dict size $routed]"
+close $channel
+puts [exec cat $::env(ECO_REPORT)]
+
+set violations [held_route::route $routed $out/eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
+write_sdc -no_timestamp $out/5_route.sdc
+if {$violations > 0} {
+  write_db $out/5_route_attempt.odb
+  set channel [open $out/eco_route_mend.txt w]
+  foreach name [held_route::marker_nets $out/eco_route_drc.rpt] {
+    puts $channel $name
+  }
+  close $channel
+  puts "eco_fix: $violations violations are left, their nets are routed again in the next attempt"
+  exit 3
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $out/5_route.odb
