@@ -138,14 +138,39 @@ top-kit-eco-timing: $(foreach stage,before after,$(foreach mode,func shift,$(TOP
 # slice that it holds. The sign-off configuration runs the top's count on a
 # clean copy and on one with a banned flop planted.
 top-kit-eco-count:
-	$(MAKE) --no-print-directory count-banned KIT_UPDATE_OUT=$(TOP_KIT_ECO_REPORTS) \
-		COUNT_TOP_DB=$(TOP_KIT_ECO_RESULTS)/6_final.odb COUNT_SLICE_DB=$(SLICE_KIT_ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory count-banned KIT_UPDATE_OUT=$(TOP_KIT_FIX_REPORTS) \
+		COUNT_TOP_DB=$(TOP_KIT_FIX_RESULTS)/6_final.odb COUNT_SLICE_DB=$(SLICE_KIT_ECO_RESULTS)/6_final.odb
 
 top-kit-eco-banned-case:
-	CASE_DB=$(TOP_KIT_ECO_RESULTS)/6_final.odb $(KIT_UPDATE_OPENROAD) tests/cases/banned_flop_in_eco.tcl
+	CASE_DB=$(TOP_KIT_FIX_RESULTS)/6_final.odb $(KIT_UPDATE_OPENROAD) tests/cases/banned_flop_in_eco.tcl
 
-top-kit-eco: top-kit-eco-timing
-	cat $(TOP_KIT_ECO_REPORTS)/kit_eco.rpt
+# Repeaters and hold cells where no swap mends, on the updated kit: the
+# frozen top's fix stage (flow/pcu_top/eco_fix.tcl) on the kit ECO's database
+# and its extraction with the updated rules, as a variant of its own. This is
+# the top that signs off on the updated kit.
+TOP_KIT_FIX_VARIANT = kit_eco_fix
+TOP_KIT_FIX_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
+TOP_KIT_FIX_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
+TOP_KIT_FIX_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
+
+$(TOP_KIT_FIX_RESULTS)/5_route.odb: $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
+		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,$(TOP_KIT_FIX_RESULTS),$(TOP_KIT_FIX_REPORTS),$(TOP_KIT_FIX_LOGS),$(TOP_KIT_ECO_OPENROAD))
+
+$(TOP_KIT_FIX_RESULTS)/6_final.gds: $(TOP_KIT_FIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_FIX_VARIANT) do-finish > $(TOP_KIT_FIX_LOGS)/6_finish.log 2>&1
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_FIX_VARIANT) do-gds > $(TOP_KIT_FIX_LOGS)/6_gds.log 2>&1
+
+$(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_FIX_RESULTS)/6_final.spef: $(TOP_KIT_FIX_RESULTS)/6_final.gds ;
+
+$(TOP_KIT_FIX_REPORTS)/timing_after_func.rpt $(TOP_KIT_FIX_REPORTS)/timing_after_shift.rpt &: \
+		$(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_FIX_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,func,../$(TOP_KIT_FIX_VARIANT)/timing_after_func)
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,shift,../$(TOP_KIT_FIX_VARIANT)/timing_after_shift)
+
+top-kit-eco: top-kit-eco-timing $(TOP_KIT_FIX_REPORTS)/timing_after_func.rpt $(TOP_KIT_FIX_REPORTS)/timing_after_shift.rpt
+	cat $(TOP_KIT_ECO_REPORTS)/kit_eco.rpt $(TOP_KIT_FIX_REPORTS)/eco.rpt
+	cat $(TOP_KIT_FIX_REPORTS)/timing_after_func.rpt $(TOP_KIT_FIX_REPORTS)/timing_after_shift.rpt
 	$(MAKE) --no-print-directory top-kit-eco-count
 
 # Sign-off of the top after the kit update, on the updated kit

@@ -262,3 +262,145 @@ What failed or was not run
   pins, a slower input buffer on ``reg_rst_n``, a hold cell before
   ``row_coef_data[12]``) were not made.
 * The typical corner of the stage's own timing was not read.
+
+Route of every net
+==================
+
+The held route could not close its last markers: the router reports no
+corner spacing against held metal, so each attempt among held nets made new
+ones. Routing every net together removes the held metal altogether. A plain
+``detailed_route`` in a fresh session on the fifth attempt's database, with
+the 35 marker nets' wires taken off and nothing held, confirmed that the
+router then routes every net anew: it assigned tracks to some 85,000 wires, as
+in a first route, and its first pass would have taken about half an hour. We
+stopped that trial, since the stage's own edits had to change first (below),
+and put the route of every net into the stage.
+
+The stage (``flow/pcu_top/eco_route.tcl``, ``make top-eco-route``) now:
+
+* upsizes, before any other edit, each buffer and inverter whose extracted
+  slew at SS on the flow's parasitics exceeds 280 ps (``TOP_ECO_SLEW_UPSIZE``,
+  seven eighths of the 320 ps limit) by two drive strengths in the same Vt.
+  The flow's repair had sized these drivers on placement estimates; the
+  fifth route's extraction put two over the limit and some forty within 40 ps
+  of it, most of them broadcast buffers that reach two slices (a ``BUFx2`` on
+  60 fF of wire). 217 drivers were upsized (280.3 to 534.9 ps before), 111 of
+  them ``BUFx3`` to ``BUFx5`` in RVT;
+* shares the 60 loads of the gather's load enable (``u_gather/place7675``,
+  one ``BUFx16f`` over 72 ps of wire with 219 ps of slew at its far loads,
+  the path from ``env_ready`` that flat timing misses) among three copies of
+  that buffer, each at the centre of its loads (``TOP_ECO_SPLIT``);
+* puts two hold cells on ``reg_rst_n`` as on ``rst_n`` (``TOP_ECO_RESET_HOLD``),
+  for its 2.3 ps shift hold miss at FF;
+* takes the wires and guides off every signal net after legalization and runs
+  the flow's resistance-aware global route (10 congestion iterations) and
+  one detailed route of all nets, 64 passes at most. The fresh-session check
+  after it is kept for the record; further attempts, which hold the other
+  nets, run only if the router ends with violations, and after such an
+  attempt the check decides, as before.
+
+The swap ECO may now take a hold cell two Vt steps (SLVT to RVT,
+``TOP_ECO_HOLD_STEPS=2``): one step had left ``coef_data[12]`` into
+``row_coef_data[12]`` 1.7 ps short on an inverter that had gone SLVT to LVT.
+The slice keeps one step.
+
+The stage ran on the fifth route's base (``build/pcu_top_v5``, eight
+threads). Its own figures, func, flow extraction for unchanged nets and
+placement estimates for the rest:
+
+.. code-block:: text
+
+                                       before bus chains   repaired
+   setup worst slack at slow (ps)          -67.0      -40.4       15.3
+   hold worst slack at fast (ps)            -8.5       -1.1        5.2
+   slew violations                           170         13          0
+   drivers upsized for slew: 217, split buffers: 3
+   cells added 884, removed 640, moved or resized 223, nets changed 1642, nets routed 11592
+
+With the upsizing, the bus chains left 13 slew violations where they had left
+164. The global route had no overflow on any layer (477,597 um of wire, M6 at
+5.7% and M7 at 1.1% of their resources). The detailed route took 64 minutes
+at eight threads and converged:
+
+.. code-block:: text
+
+   3279  357  161  1  0
+
+The fresh-session check on the whole die then read 119 markers (79 end-of-line
+keep-outs, 15 metal spacings, 11 corner spacings, 9 end-of-line spacings and
+5 minimum widths, 103 of them naming one net). The fifth attempt's check had
+read 119 markers on the nets that its ECO had not touched, beside its 26 on
+routed nets, and sign-off's routing check had listed none of those 119; only
+18 of the new markers stand at the same place and of the same kind as one of
+them. The check's count therefore says little on its own, and sign-off's
+routing check judges the route (below).
+
+``signoff run signoff/pcu_top.toml -D work=build/pcu_top_v5 -D variant=eco_route
+--only routing`` (``build/signoff/s8_route_chk``) passed every rule of the
+route: the only failing item was the pending row of the held route's
+markers, with nothing left under it.
+
+Swap ECO on the route of every net
+----------------------------------
+
+The route of every net routed the clock nets again too, and the slices' clock
+pads came out late against the trunk's target: ``clktap_slice_5`` by 75.5 ps
+at SS before the trim and 55.2 ps after it, ``clktap_slice_7`` by 71.9 and
+60.7 ps. The swap ECO (``make top-eco``) read the flow's extraction of the
+routing ECO:
+
+.. code-block:: text
+
+   clock_vt_trim: 72 clock cells swapped in 8 steps
+   eco_swap: 23 of 25 drivers of nets over the slew limit swapped to SLVT
+   eco_swap: 8 cells swapped to SLVT for setup in 1 rounds
+   eco_swap: 5 cells swapped one Vt slower for hold
+                                          before      after
+   setup worst slack at slow (ps)          -42.5        4.6
+   hold worst slack at fast (ps)           -46.6       -3.9
+
+Its first run stopped in the slew swaps: one driver over the limit was a
+slice's output pin (``g_slice[2].u_slice/scan_out[7]``), which has no twin and
+no database instance under that name. The swaps now skip such a pin.
+
+Sign-off's slack, electrical and clocks checks on that variant
+(``build/signoff/s8_eco_timing``) agreed with the stage to the tenth of a
+picosecond: hold -3.9 ps at FF in both modes on three scan-input and data
+pins whose launching cells are RVT already, and six pins over 320 ps at SS
+(worst ``u_gather/place7852/A``, 365.3 ps), each at the far end of a net of
+about 200 um behind an SLVT driver, on the lower layers. Clocks passed.
+
+Fix stage
+---------
+
+Neither miss yields to a swap, so a last stage adds cells
+(``flow/pcu_top/eco_fix.tcl``, ``make top-eco-fix``), on the swap ECO's
+database and extraction:
+
+* each net with a load over 315 ps at SS (``TOP_FIX_SLEW_TARGET``; the flow's
+  extraction and sign-off's agreed above) gets a ``BUFx4f`` that drives those
+  loads, placed at the point of the net's own route, off the slices, whose
+  distances to the driver and to the loads' centre are most nearly equal;
+* each endpoint short of 2 ps of hold at FF gets a ``BUFx2`` RVT hold cell at
+  its pin, where setup to it has 40 ps to spare at SS;
+* the new cells are legalized with every other cell locked, and only their
+  nets are routed, with every other net held; the fresh-session check decides
+  whether another attempt routes the nets that its markers name.
+
+A design-wide transition limit of 315 ps also listed 476 slice input pins,
+whose Liberty view sets no limit and which sign-off does not judge; the stage
+skips them. Its first pass failed to legalize because the filler cells were
+taken out after the unchanged cells were locked; they now go first.
+
+.. code-block:: text
+
+                                        before      after
+   setup worst slack at slow (ps)            4.6        6.0
+   hold worst slack at fast (ps)            -3.9        2.4
+   repeaters for slew 10, hold cells 7, nets routed 34
+   attempt 1: router 70 -> 0 violations; fresh check: 4 markers on routed nets
+              (end-of-line spacing on M4 between net8607 and the held net10262)
+   attempt 2: those two nets routed; fresh check: 0 markers on routed nets
+
+(The "after" column uses placement estimates for the 34 new and changed
+nets.)

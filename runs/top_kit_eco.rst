@@ -324,6 +324,38 @@ top already has near the limit (``place8145/Y`` at 349.9 ps there), now with
 12% more wire capacitance. Both need new cells, and the stage's buffered
 route has not been brought to the routing ECO's attempts in fresh sessions.
 
+On the frozen top after the route of every net and the fix stage
+=================================================================
+
+The frozen top changed again (``runs/top_eco_route.rst``, "Route of every
+net" and "Fix stage"): every signal net was routed anew, 217 drivers were
+upsized, and the fix stage added ten repeaters and seven hold cells. ``make
+top-kit-eco`` ran on it (``TOP_WORK=build/pcu_top_v5``, four threads, swaps
+alone in the stage itself). Its own figures, func, with the frozen wires
+extracted by the updated rules:
+
+.. code-block:: text
+
+                                         before   unbanned    swapped      after
+   setup worst slack at SS (ps)               -6.0       -6.0       -0.0       -0.0
+   setup violating endpoints                     3          3          1          1
+   hold worst slack at FF (ps)                 2.6        2.6        2.6        2.6
+   max slew violations                          27         27         13         13
+   banned instances found: SLVT flip-flops 29, XOR2xp5 0, XNOR2xp5 0
+   changed instances: resized 62 (banned 29, slew 16, setup 17), nothing added, removed or moved
+
+The kit update now costs the top 6 ps of setup and 27 slew pins, against
+30.5 ps and 39 pins on the held route's top: the upsized drivers and the
+split load enable leave more room. Shift setup is +393.6 ps at SS.
+
+The stage now ends in the frozen top's fix stage (``flow/pcu_top/eco_fix.tcl``),
+run on the kit ECO's database and its extraction with the updated rules as a
+variant of its own (``kit_eco_fix``), with the same held route, fresh-session
+check and further attempts. That variant is the top that signs off on the
+updated kit (``signoff/pcu_top_eco.toml``), and the count of banned instances
+reads it. ``TOP_KIT_ECO_ROUTE_ALL=1`` would route every net again inside the
+kit ECO instead; it was not run.
+
 Open and unchecked
 ==================
 

@@ -168,45 +168,51 @@ TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
 
 top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
 
-$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
-	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	mkdir -p $(TOP_FIX_LOGS) $(TOP_FIX_REPORTS)
-	rm -f $(TOP_FIX_RESULTS)/5_route*.odb $(TOP_FIX_LOGS)/5_*.log
-	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-		ECO_OUT=$(TOP_FIX_RESULTS) ECO_REPORT=$(TOP_FIX_REPORTS)/eco.rpt \
+# The fix stage and its route attempts, for the frozen top and for its
+# kit-update ECO:
+# $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad)
+define eco_fix_stage
+	mkdir -p $(6) $(5)
+	rm -f $(4)/5_route*.odb $(6)/5_*.log
+	ECO_VARS=$(1) ECO_DB=$(2) ECO_SDC=$(TOP_SDC) ECO_SPEF=$(3) \
+		ECO_OUT=$(4) ECO_REPORT=$(5)/eco.rpt \
 		ECO_SLEW_CELL=$(TOP_FIX_SLEW_CELL) ECO_SLEW_TARGET=$(TOP_FIX_SLEW_TARGET) \
 		ECO_HOLD_CELL=$(TOP_FIX_HOLD_CELL) ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_FIX_SETUP_GUARD) \
 		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
-		$(TOP_OPENROAD) flow/pcu_top/eco_fix.tcl > $(TOP_FIX_LOGS)/5_eco.log 2>&1; \
-	status=$$?; attempt=1; log=$(TOP_FIX_LOGS)/5_eco.log; \
+		$(7) flow/pcu_top/eco_fix.tcl > $(6)/5_eco.log 2>&1; \
+	status=$$?; attempt=1; log=$(6)/5_eco.log; \
 	while true; do \
 		if test $$status -eq 0; then \
-			CHECK_DB=$(TOP_FIX_RESULTS)/5_route.odb CHECK_NETS=$(TOP_FIX_RESULTS)/eco_route_nets.txt \
-				CHECK_REPORT=$(TOP_FIX_REPORTS)/route_check_$$attempt.rpt \
-				CHECK_NAMED=$(TOP_FIX_RESULTS)/eco_route_mend.txt \
-				$(TOP_OPENROAD) flow/common/route_check.tcl > $(TOP_FIX_LOGS)/5_check_$$attempt.log 2>&1 \
-				|| { tail -n 20 $(TOP_FIX_LOGS)/5_check_$$attempt.log; exit 1; }; \
-			grep FLW-097 $(TOP_FIX_LOGS)/5_check_$$attempt.log; \
-			test -s $(TOP_FIX_RESULTS)/eco_route_mend.txt || break; \
-			mv $(TOP_FIX_RESULTS)/5_route.odb $(TOP_FIX_RESULTS)/5_route_attempt.odb; \
+			CHECK_DB=$(4)/5_route.odb CHECK_NETS=$(4)/eco_route_nets.txt \
+				CHECK_REPORT=$(5)/route_check_$$attempt.rpt CHECK_NAMED=$(4)/eco_route_mend.txt \
+				$(7) flow/common/route_check.tcl > $(6)/5_check_$$attempt.log 2>&1 \
+				|| { tail -n 20 $(6)/5_check_$$attempt.log; exit 1; }; \
+			grep FLW-097 $(6)/5_check_$$attempt.log; \
+			test -s $(4)/eco_route_mend.txt || break; \
+			mv $(4)/5_route.odb $(4)/5_route_attempt.odb; \
 		elif test $$status -ne 3; then \
 			tail -n 20 $$log; exit 1; \
 		fi; \
 		test $$attempt -lt $(TOP_FIX_ATTEMPTS) \
 			|| { echo "the routed nets still break rules after $$attempt attempts, see $$log"; exit 1; }; \
-		attempt=$$((attempt + 1)); log=$(TOP_FIX_LOGS)/5_mend_$$attempt.log; \
-		mv $(TOP_FIX_RESULTS)/5_route_attempt.odb $(TOP_FIX_RESULTS)/5_route_input.odb; \
-		ECO_VARS=$(TOP_OBJECTS)/vars.tcl MEND_DB=$(TOP_FIX_RESULTS)/5_route_input.odb \
-			MEND_NETS=$(TOP_FIX_RESULTS)/eco_route_mend.txt MEND_ROUTED=$(TOP_FIX_RESULTS)/eco_route_nets.txt \
-			MEND_OUT=$(TOP_FIX_RESULTS) MEND_REPORT=$(TOP_FIX_REPORTS)/eco_route_drc_$$attempt.rpt \
+		attempt=$$((attempt + 1)); log=$(6)/5_mend_$$attempt.log; \
+		mv $(4)/5_route_attempt.odb $(4)/5_route_input.odb; \
+		ECO_VARS=$(1) MEND_DB=$(4)/5_route_input.odb \
+			MEND_NETS=$(4)/eco_route_mend.txt MEND_ROUTED=$(4)/eco_route_nets.txt \
+			MEND_OUT=$(4) MEND_REPORT=$(5)/eco_route_drc_$$attempt.rpt \
 			MEND_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
-			$(TOP_OPENROAD) flow/common/held_route_mend.tcl > $$log 2>&1; \
+			$(7) flow/common/held_route_mend.tcl > $$log 2>&1; \
 		status=$$?; \
 	done; \
-	rm -f $(TOP_FIX_RESULTS)/5_route_input.odb; \
-	echo "route attempts: $$attempt" >> $(TOP_FIX_REPORTS)/eco.rpt
-	cat $(TOP_FIX_REPORTS)/eco.rpt
+	rm -f $(4)/5_route_input.odb; \
+	echo "route attempts: $$attempt" >> $(5)/eco.rpt
+	cat $(5)/eco.rpt
+endef
+
+$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
+		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD))
 
 top-eco-fix-final: $(TOP_FIX_RESULTS)/6_final.gds
 
