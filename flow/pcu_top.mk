@@ -98,8 +98,11 @@ top-image: $(TOP_RESULTS)/3_place.odb
 		$(TOP_OPENROAD) flow/common/save_image.tcl
 
 # The routed top for the documents (doc/images/pcu_top_routed.png is made here)
-top-image-routed: $(TOP_FINAL_RESULTS)/6_final.odb
-	IMAGE_DB=$< IMAGE_OUT=doc/images/pcu_top_routed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+# (the final variant is named in flow/pcu_top/eco.mk, read below, so the
+# database is named in the recipe, which make expands last)
+top-image-routed:
+	@test -f $(TOP_FINAL_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_FINAL_RESULTS)"; exit 1; }
+	IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_OUT=doc/images/pcu_top_routed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 		$(TOP_OPENROAD) flow/common/save_image.tcl
 
 # CI: the top through placement; the constraints in every mode, legal

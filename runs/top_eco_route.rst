@@ -404,3 +404,68 @@ taken out after the unchanged cells were locked; they now go first.
 
 (The "after" column uses placement estimates for the 34 new and changed
 nets.)
+
+Whole sign-off of the fix stage
+-------------------------------
+
+``signoff run -j 8 signoff/pcu_top.toml -D work=build/pcu_top_v5 --out
+build/signoff/top_v7 --record`` judged the fix stage's database (the top
+that signs off now; flow of commit 12573a0, eight threads beside the top's
+kit-update ECO and a CI run, 57 minutes, most of it the deck):
+**SIGNOFF PASS pcu_top, 29 checks passed** (frozen, antenna, rebuilt and
+faults do not apply to this configuration; record wrote its figures to
+``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - held route and swap ECO (``top_v6``)
+     - route of every net, swap ECO and fix stage (``top_v7``)
+   * - setup at SS in func
+     - +2.1 ps
+     - +6.9 ps
+   * - hold at FF in func and shift
+     - -1.7 ps; -2.3 ps from ``reg_rst_n`` (misses)
+     - +2.3 ps in both
+   * - shift setup at SS
+     - +423.6 ps
+     - +410.4 ps
+   * - slew pins over 320 ps at SS
+     - 2 (worst 349.9 ps)
+     - 0 (worst ``wire10184/A``, 314.9 ps)
+   * - routing markers; deck markers beyond the stock classes
+     - 26; 16
+     - 0; 0 (985,487 stock markers in 601 of 3,003 windows)
+   * - port registers at SS, TT, FF
+     - 17.6, 7.0, 14.4 ps
+     - 13.9, 10.1, 16.3 ps
+   * - insertion at SS; clock slew at TT
+     - 816.0 ps; 24.0 ps
+     - 817.8 ps; 26.0 ps
+   * - drop VDD, VSS
+     - 1.61%, 1.50%
+     - 1.61%, 1.50%
+   * - power in the workload (estimate)
+     - 484.1 mW
+     - 484.3 mW
+
+Lvs, clocks, crossings, constrained, sdc, exceptions, gatesim, rtl, equiv,
+bench, coverage, mutants, levels and goals pass as before. The four pending
+rows of the top were taken out ahead of the run, since nothing fails under
+them any more.
+
+What was not run here
+---------------------
+
+* The route of every net was run once, from the base; its repair still works
+  on placement estimates for the changed nets, so the swap ECO and the fix
+  stage make up the difference on the extraction (setup from -42.5 ps, hold
+  from -46.6 ps before the swaps).
+* The route of every net re-routed the clock nets, and the slices' clock
+  pads stay up to 60 ps late against the trunk's target after the trim;
+  the port registers and every timing check pass with it, and the slices'
+  own sign-off uses their insertion from the views. It was not traced why
+  the new clock wires are slower.
+* The typical corner of the stages' own timing was not read; sign-off reads
+  it.
