@@ -464,8 +464,7 @@ What was not run here
   from -46.6 ps before the swaps).
 * The route of every net re-routed the clock nets, and the slices' clock
   pads stay up to 60 ps late against the trunk's target after the trim;
-  the port registers and every timing check pass with it, and the slices'
-  own sign-off uses their insertion from the views. It was not traced why
-  the new clock wires are slower.
+  the port registers and every timing check pass with it. It was not traced
+  why the new clock wires are slower.
 * The typical corner of the stages' own timing was not read; sign-off reads
   it.

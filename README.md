@@ -11,8 +11,9 @@ input, loads the coefficients, gathers the results and holds the register port.
 
 ![routed top](doc/images/pcu_top_routed.png)
 
-The routed top (768.48 x 384.24 um, fifth route with its routing and swap
-ECOs, flow of commit 4fb96a5): eight slices in two rows of four, with the
+The routed top (768.48 x 384.24 um, fifth route with its routing ECO, which
+routes every net again, its swap ECO and its fix stage, flow of commit
+12573a0): eight slices in two rows of four, with the
 top's own registers, clock trunk and repair buffers in the 12 um channels and
 10 um strips between them, the capture bus along the middle channel, and its
 long nets on M6 and M7 over the slices. The slice below (177 x 177 um, flow of
@@ -26,16 +27,15 @@ the south centre. Supply wiring is hidden in both pictures.
 
 Figures that rest on the SRAMs' typical-only timing views are estimates; that
 covers every path into or out of an SRAM and the SRAMs' share of the power.
-The line slice is signed off twice: `signoff run` judged its routed and ECO'd
-layout whole (SIGNOFF PASS, 28 checks), and its kit-update ECO whole on the
-updated kit (SIGNOFF PASS, 31 checks). **The design is not signed off,
-because the top is not.** Its fifth route, after a routing ECO and a swap ECO,
-was judged whole (SIGNOFF FAIL, 25 checks passed): 26 routing markers
-that the routing ECO's last attempts left (16 deck markers at the same
-places), hold by 1.7 ps (`func`) and 2.3 ps (`shift`) at FF, and two slew
-pins stay open (`signoff/pending`). The top's
-kit-update ECO was judged on slack, electrical, clocks, frozen, routing, drop,
-goals and faults, and misses setup, hold and slew there too.
+Both levels are signed off at freeze: `signoff run` judged the line slice's
+routed and ECO'd layout whole (SIGNOFF PASS, 28 checks) and the top's fifth
+route after its routing ECO, swap ECO and fix stage whole (SIGNOFF PASS,
+29 checks, `build/signoff/top_v7`, recorded in `runs/signoff.csv`). On the
+updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks);
+**the top's kit-update ECO is not signed off** (see below), so the design is
+not signed off after the kit update, and release 1.0 is not declared. Flat
+timing across both levels misses setup at SS in `func` by 41.1 ps on paths
+from `env_ready`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,25 +48,25 @@ goals and faults, and misses setup, hold and slew there too.
 | slice starting utilization | 53% | 53.8% with scan flops at the floorplan (cells and macros over the core) | `make targets` |
 | slice final utilization | none stated | 56.7% | `make targets` |
 | slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
-| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level |
-| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.4% of its own cells | `make targets` on the routing and swap ECOs |
+| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level (top: `top_v7`) |
+| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.4% of its own cells (1,799 of 10,994) | `make targets` on the fix stage's top |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
-| top setup and hold, slices by their views | 0 or better | func: setup +2.1 ps at SS, hold -1.7 ps at FF on 1 endpoint; shift: setup +423.6 ps, hold -2.3 ps at FF from `reg_rst_n` (misses) | top sign-off after the routing and swap ECOs, `runs/top_eco_route.rst` |
-| top clocks | port registers within 50 ps, clock slew 60 ps at TT | 17.6, 7.0 and 14.4 ps at SS, TT and FF; clock slew 24.0 ps; insertion 816.0 ps | top sign-off after the ECOs |
-| top deck, routing, lvs, power | no marker beyond a stock block's | deck: 16 markers beyond the stock classes (M3.S.6 13, M2.S.6 1, M4.S.2 2, at the routing markers; miss); routing: 26 markers (corner spacing and end-of-line on routed nets, miss); lvs passes; 484.1 mW with the slices (estimate) | top sign-off after the ECOs |
-| top signal slew at SS | 320 ps | 2 pins over, worst 349.9 ps (miss) | top sign-off after the ECOs |
-| flat setup and hold, both netlists | 0 or better | SS `func` setup -39.8 ps (55 endpoints from `env_ready`); FF `func` hold -1.7 ps and FF `shift` hold -2.3 ps (the top's own misses); SS `shift` and FF `func` setup met (misses) | `make flat-timing` on the ECOs' sign-off, `runs/flat_timing.rst` |
-| top on the updated kit | 0 or better, no banned cell | setup -13.9 ps at SS on 2 endpoints, shift hold -1.7 ps at FF, 10 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT | top kit-update ECO's sign-off (slack, electrical, clocks, frozen, routing, ir, goals, faults), `runs/top_kit_eco.rst` |
+| top setup and hold, slices by their views | 0 or better | func: setup +6.9 ps at SS, hold +2.3 ps at FF; shift: setup +410.4 ps, hold +2.3 ps | top sign-off after the routing ECO, swap ECO and fix stage (`build/signoff/top_v7`), `runs/top_eco_route.rst` |
+| top clocks | port registers within 50 ps, clock slew 60 ps at TT | 13.9, 10.1 and 16.3 ps at SS, TT and FF; clock slew 26.0 ps; insertion 817.8 ps | top sign-off (`top_v7`) |
+| top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
+| top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
+| flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); SS `func` hold +4.7 ps; SS `shift` setup +410.4 ps | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
+| top on the updated kit | 0 or better, no banned cell | after the swaps: setup -0.0 ps at SS on 1 endpoint, hold +2.6 ps at FF, 13 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT; not yet judged by sign-off on this top | the top kit-update ECO's own timing (`make top-kit-eco-timing`), `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
 The slice figures come from its whole sign-off run on the layout built with the
 flow of commit 312a468 and its ECO, and from the sign-off of its kit-update
 ECO (commit 77040fa, `build/signoff/slice_eco_h1`). The top's come from the
-whole sign-off of its fifth route after the routing and swap ECOs (flow of
-commit 4fb96a5, recorded in `runs/signoff.csv`), and the benches, coverage and
-mutants from commit 0d79e96 onward. The flat timing figures are from that top
-with the signed-off slice.
+whole sign-off of its fifth route after the routing ECO, the swap ECO and the
+fix stage (flow of commit 12573a0, `build/signoff/top_v7`, recorded in
+`runs/signoff.csv`), and the benches, coverage and mutants from commit 0d79e96
+onward. The flat timing figures are from that top with the signed-off slice.
 
 ## What is closed and what is open
 
@@ -81,8 +81,8 @@ project's own checks: four-state reset and scan shift on the RTL and on both
 levels' routed netlists, the floorplan and scan targets, utilization, SLVT
 share and outline (`make targets`), the cell count by kind (`make
 cell-kinds`), and the kit update's copy, check and banned-cell count. On the
-top after its ECOs the gate-level reset (798 cycles) and scan shift (68
-chains, 32,816 flops) pass, and `make targets` meets every target.
+top after its fix stage the gate-level reset (798 cycles) passes and `make
+targets` meets every target.
 
 The line slice is signed off (SIGNOFF PASS, `runs/slice_clock_design.rst`),
 and so is its kit-update ECO on the updated kit (SIGNOFF PASS,
@@ -90,48 +90,45 @@ and so is its kit-update ECO on the updated kit (SIGNOFF PASS,
 a routing check in a fresh session that found and re-routed the one net whose
 corner the held route had hidden.
 
-The top's routing ECO (`make top-eco-route`, `runs/top_eco_route.rst`) took
-the capture bus's repeaters out of the edge strips, where placement's repair
-had left them up to 150 um off line, and placed a chain along the middle
-channel. With the swap ECO after it, setup at SS in `func` went from -71.3 ps
-to +2.1 ps, slew from 170 pins to 2, and `rst_n`'s shift hold from
--71.0 ps to met.
+The top is signed off (SIGNOFF PASS, 29 checks, `runs/top_eco_route.rst`). Its
+routing ECO (`make top-eco-route`) takes the capture bus's repeaters out of
+the edge strips and chains them along the middle channel, upsizes 217 drivers
+that the extraction put near the slew limit, shares the gather's load enable
+among three buffers and puts hold cells on both reset pins; it then routes
+every signal net again from a resistance-aware global route, which converged
+to no violation in 64 minutes at eight threads. The swap ECO (`make top-eco`)
+trims the clock taps and swaps Vt for slew, setup and hold, and the fix stage
+(`make top-eco-fix`) adds ten repeaters and seven hold cells where no swap
+mends, routing only their nets with a fresh-session check after each
+attempt. From the held route of the last session this took setup at SS in
+`func` from +2.1 to +6.9 ps, hold at FF from -1.7 to +2.3 ps, slew pins from 2
+to 0, and routing and deck markers from 26 and 16 to none.
 
 The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
-Open (the top's misses stand in `signoff/pending` with figure and cause):
-- Top routing and deck: 26 routing markers on nets that the routing ECO
-  routed (15 M3 corner spacings, the rest M2 and M4 corner spacing, M4
-  spacing and end-of-line keep-out), which the deck sees as 16 markers
-  (M3.S.6, M2.S.6, M4.S.2) at the same places. The ECO holds every
-  untouched net as fixed metal, the router sees no corner spacing against held
-  metal, and each further attempt in a fresh session cut the count (195, 73,
-  35, 26) but made a few new ones. Routing the nets with metal near each
-  marker together is the next attempt.
-- Top hold: -1.7 ps at FF in `func` (`u_coef_loader/coef_data[12]` into
-  `u_fanout_south/row_coef_data[12]`, one inverter against 67 ps between two
-  clock taps) and -2.3 ps at FF in `shift` from `reg_rst_n`, whose input
-  buffer is LVT and which the swap ECO does not time.
-- Top slew: `place8145/Y` (349.9 ps) and `place8271/Y` (322.3 ps), broadcast
-  buffers into the slices that are SLVT already.
-- Flat timing: setup at SS in `func` misses by 39.8 ps on 55 endpoints, paths
-  from `env_ready` through the top into the slices; the top's own hold misses
-  show there too.
-- Top on the updated kit (`runs/top_kit_eco.rst`): 29 SLVT flops to LVT and
-  57 slew and setup swaps leave setup -13.9 ps at SS on two endpoints into
-  `u_gather/env_data`, hold -1.7 ps at FF in `shift` from `reg_rst_n` and 10
-  slew pins; new cells need the routing ECO's attempts, which this stage does
-  not yet run, so it swaps alone. Its whole sign-off was not run.
-- The top's routing ECO repaired on placement estimates for every net, not
-  only the changed ones, so the swap ECO had to make up 27 ps of setup and
-  12 ps of hold on the extraction.
-- CI took 1,257 s on a clean clone at commit 3c3f8c6 with nothing else
-  running, over its 20 minutes; the flow lane sets the time (the slice
-  through placement 483 s, the top through placement 431 s, the top's checks
-  341 s).
-- Release 1.0 is not declared: `signoff run --release` allows nothing open.
+Open:
+- The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) is not
+  signed off. On the new frozen top its swaps took setup at SS from -6.0 to
+  -0.0 ps (one endpoint) and slew pins from 27 to 13 with 62 cells resized (29
+  banned SLVT flops to LVT, 0 banned left); the fix stage then adds 21
+  repeaters on the updated kit and routes their nets among held ones, and its
+  fresh-session checks found markers on routed nets after the first attempts
+  (17 after the second). Its whole sign-off on the updated kit has not been
+  run on this database.
+- Flat timing (`build/flat_v7`): setup at SS in `func` misses by 41.1 ps on
+  54 endpoints, all from `env_ready` into `u_gather`. The top's own sign-off
+  meets them (+6.9 ps worst), since it counts the 500 ps input budget from the
+  mean register arrival of the top alone (817.8 ps at SS), where the flat run
+  takes the mean over the slices' registers as well (917.6 ps).
+- Release 1.0 is not declared: it needs every level, the kit-update ECOs
+  included, to pass `signoff run --release`.
+- CI: the last measured run before the top's checks went side by side took
+  1,257 s (commit 3c3f8c6, nothing else running). Commit 0ead7cf, with the
+  three top check sessions side by side, passed in 1,459 s on a clean clone
+  with an empty HOME while a sign-off (eight threads) and the top's kit ECO
+  (four) shared the machine, so its idle time is not measured.
 - The SDC limits no clock-path slew, so no project script reads it; sign-off's
   clocks check holds clock pins to 60 ps at TT.
 - Four mutants survive, none visible at a port (`runs/mutants.rst`).
@@ -145,17 +142,18 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads (1,001 s in one measured run, 1,179 s for commit 8135722, 1,327 s for commit 67824dd and 1,295 s for commit b12298b with other runs sharing the machine for part of the time, and 1,257 s for commit 3c3f8c6 with nothing else running, the last three on a clean clone with an empty HOME; all three are over the 20 minutes) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions side by side (1,257 s for commit 3c3f8c6 with nothing else running, before the sessions went side by side, where they took 341 s of the critical path; 1,459 s for commit 0ead7cf with a sign-off and an ECO sharing the machine; both on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants on both levels |
 | `make slice-final`, `make top-final` | the flow of a level to GDS, restarting from the stage that changed |
 | `make slice-eco-final` | the slice's ECO of Vt swaps on its routed database, to GDS (the variant that signs off) |
-| `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS (the variant that sign-off judges) |
-| `make top-eco-route` | the top's routing ECO: the capture bus's repeater chains, repair with new cells, and a route of the changed nets alone with every other net held, further attempts and a routing check each in a session of its own |
+| `make top-eco-route` | the top's routing ECO: the capture bus's repeater chains, upsized drivers, repair with new cells, and a route of every signal net from a new global route |
+| `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS |
+| `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS (the variant that signs off) |
 | `make slice-kit-eco`, `make signoff-slice-eco` | the slice's ECO on the updated kit, and its sign-off (`signoff/pcu_slice_eco.toml`) |
-| `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit (swaps alone), and its sign-off (`signoff/pcu_top_eco.toml`) |
+| `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit (swaps, then the fix stage as variant `kit_eco_fix`), and its sign-off (`signoff/pcu_top_eco.toml`) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
 | `make early` | `signoff run --early` on both placed levels |
 | `make targets`, `make flat-timing` | the project's target scripts and flat timing (each with a `-test` target that must fail on a bad input) |
