@@ -333,3 +333,41 @@ from the mean register arrival of the top alone; the flat run counts it from
 the mean over the slices' registers as well, 909.0 ps at SS, 135 ps after this
 register's clock. The two hold misses are the top's own (see its pending
 rows). The typical corner was not run.
+
+Top after the route of every net and the fix stage
+==================================================
+
+`make flat-timing FLAT_TOP_DIR=build/signoff/top_v7 FLAT_SLICE_DIR=build/signoff/slice
+FLAT_OUT=build/flat_v7 FLAT_THREADS=3` timed the top that signs off (the fix
+stage's database, sign-off's extraction) with all eight copies of the signed-off
+slice:
+
+.. code-block:: text
+
+   FF     func      115.9          0.0         0       2.3          0.0         0  met
+   FF     shift     696.3          0.0         0       2.3          0.0         0  met
+   SS     func      -41.1       -944.8        54       4.7          0.0         0  violated
+   SS     shift     410.4          0.0         0       4.7          0.0         0  met
+   FLAT-TIMING FAIL 1 of 4 corner and mode runs failed
+
+Hold is met at both corners in both modes, where the fifth route's held
+version missed it by 1.7 and 2.3 ps. The one miss left is setup at SS in
+``func`` from ``env_ready``, now through another of the gather's load-enable
+buffers (``u_gather/place7678``, 23 loads; the routing ECO split
+``place7675`` alone):
+
+.. code-block:: text
+
+     917.6  917.6   clock network delay (propagated)
+     500.0 1417.6 ^ input external delay
+      49.6 1632.8 v u_gather/place7678/Y (BUFx16f_ASAP7_75t_SL)
+      94.3 1727.1 ^ u_gather/_928_/Y (NAND2x2_ASAP7_75t_SL)
+           1754.9 ^ u_gather/env_last$_SDFFE_PN0P_/D
+     770.3 1770.3   clock network delay (propagated)
+     -41.1   slack (VIOLATED)
+
+As before, the top's own sign-off meets these paths (+6.9 ps worst), because
+it counts the 500 ps input budget from the mean register arrival of the top
+alone (817.8 ps at SS), and the flat run from the mean over the slices'
+registers as well (917.6 ps), 147 ps after this register's clock. The
+typical corner was not run.

@@ -322,3 +322,36 @@ estimates. Records of the runs that decided something are beside this table.
      - 26 router markers, those of the frozen top
      - -
      - ``top_kit_eco.rst``
+   * - top, routing ECO (route of every net), swap ECO and fix stage
+     - 12573a0
+     - top
+     - GDS, whole sign-off (PASS, 29 checks)
+     - +6.9
+     - 0
+     - +2.3 (FF, func and shift)
+     - 0 (global route of every net)
+     - 0 router markers; no deck marker beyond the stock classes
+     - -
+     - ``top_eco_route.rst``
+   * - flat timing, top after the fix stage
+     - 12573a0
+     - top and slices
+     - flat sta at SS and FF, func and shift
+     - -41.1
+     - -945
+     - +4.7 (SS func)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - top, kit-update ECO on the fix stage's top (swaps)
+     - 0ead7cf
+     - top
+     - GDS of the swaps; the fix stage on it in progress
+     - -0.0 (own timing, updated rules)
+     - -0
+     - +2.6 (FF)
+     - -
+     - not judged
+     - -
+     - ``top_kit_eco.rst``

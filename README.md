@@ -55,7 +55,7 @@ from `env_ready`.
 | top clocks | port registers within 50 ps, clock slew 60 ps at TT | 13.9, 10.1 and 16.3 ps at SS, TT and FF; clock slew 26.0 ps; insertion 817.8 ps | top sign-off (`top_v7`) |
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
-| flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); SS `func` hold +4.7 ps; SS `shift` setup +410.4 ps | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
+| flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
 | top on the updated kit | 0 or better, no banned cell | after the swaps: setup -0.0 ps at SS on 1 endpoint, hold +2.6 ps at FF, 13 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT; not yet judged by sign-off on this top | the top kit-update ECO's own timing (`make top-kit-eco-timing`), `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
@@ -81,8 +81,8 @@ project's own checks: four-state reset and scan shift on the RTL and on both
 levels' routed netlists, the floorplan and scan targets, utilization, SLVT
 share and outline (`make targets`), the cell count by kind (`make
 cell-kinds`), and the kit update's copy, check and banned-cell count. On the
-top after its fix stage the gate-level reset (798 cycles) passes and `make
-targets` meets every target.
+top after its fix stage the gate-level reset (798 cycles) and scan shift (68
+chains, 32,816 flops) pass, and `make targets` meets every target.
 
 The line slice is signed off (SIGNOFF PASS, `runs/slice_clock_design.rst`),
 and so is its kit-update ECO on the updated kit (SIGNOFF PASS,
