@@ -160,6 +160,8 @@ TOP_FIX_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 TOP_FIX_HOLD_MARGIN ?= 2
 TOP_FIX_SETUP_GUARD ?= 40
 TOP_FIX_ATTEMPTS ?= 6
+# 1 routes every signal net again in the first attempt, as the routing ECO does
+TOP_FIX_ROUTE_ALL ?= 0
 
 # The top that signs off is this variant
 TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
@@ -178,7 +180,7 @@ define eco_fix_stage
 		ECO_OUT=$(4) ECO_REPORT=$(5)/eco.rpt \
 		ECO_SLEW_CELL=$(TOP_FIX_SLEW_CELL) ECO_SLEW_TARGET=$(TOP_FIX_SLEW_TARGET) \
 		ECO_HOLD_CELL=$(TOP_FIX_HOLD_CELL) ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_FIX_SETUP_GUARD) \
-		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
+		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) ECO_ROUTE_ALL=$(TOP_FIX_ROUTE_ALL) \
 		$(7) flow/pcu_top/eco_fix.tcl > $(6)/5_eco.log 2>&1; \
 	status=$$?; attempt=1; log=$(6)/5_eco.log; \
 	while true; do \

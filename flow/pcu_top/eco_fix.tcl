@@ -254,9 +254,26 @@ foreach name [dict keys $routed] {
 }
 close $channel
 
+# With ECO_ROUTE_ALL = 1 every signal net loses its wires and is routed
+# again, as in the routing ECO, instead of the changed nets among held ones
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"}]
+if {$route_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
+
 # Guides for every net; the held nets' guides are put aside in the route
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+if {$route_all} {
+  global_route -congestion_iterations 10 -allow_congestion -resistance_aware
+} else {
+  global_route -allow_congestion
+}
 
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
@@ -278,7 +295,15 @@ puts $channel "nets routed [dict size $routed]"
 close $channel
 puts [exec cat $::env(ECO_REPORT)]
 
-set violations [held_route::route $routed $out/eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
+if {$route_all} {
+  foreach term [$block getITerms] {
+    $term clearPrefAccessPoints
+  }
+  detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+  set violations [detailed_route_num_drvs]
+} else {
+  set violations [held_route::route $routed $out/eco_route_drc.rpt $::env(ECO_ROUTE_ITERATIONS)]
+}
 write_sdc -no_timestamp $out/5_route.sdc
 if {$violations > 0} {
   write_db $out/5_route_attempt.odb
