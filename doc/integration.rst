@@ -223,11 +223,11 @@ slice's measured power, and the requirements count 4 mW per
      - 0.86%
      - 0.88%
      - slice sign-off, ``runs/slice_clock_design.rst``
-   * - top, not signed off
+   * - top
      - 2%
      - 1.61%
      - 1.50%
-     - top's fourth route, sign-off's ir check, ``runs/top_third_route.rst``
+     - top sign-off after the fix stage (``build/signoff/top_v7``), ``runs/top_eco_route.rst``
    * - both
      - 3%
      - 2.47%
@@ -358,7 +358,11 @@ late at SS. Its port registers lie within 45.5 ps at SS and its insertion is
 831 ps (top sign-off of the fifth route). After the routing ECO the trim ran
 again on the new wires and swapped 64 clock cells; the port registers then lie
 within 17.6, 7.0 and 14.4 ps at SS, TT and FF, and the insertion is 816.0 ps (top
-sign-off after the ECOs).
+sign-off after the ECOs). The routing ECO now routes every net again, clock
+nets included; the trim then swapped 72 clock cells, slices 5 and 7 stay 55
+and 61 ps late at SS, as on the fifth route's own wires, and the top that
+signs off has its port registers within 13.9, 10.1 and 16.3 ps at SS, TT and
+FF and an insertion of 817.8 ps (``build/signoff/top_v7``).
 
 The top's fourth route, which had neither, ended with the slice taps 12 to
 16 ps late at SS and 14 to 18 ps early at FF after the trim, and its port

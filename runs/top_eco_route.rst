@@ -463,8 +463,8 @@ What was not run here
   stage make up the difference on the extraction (setup from -42.5 ps, hold
   from -46.6 ps before the swaps).
 * The route of every net re-routed the clock nets, and the slices' clock
-  pads stay up to 60 ps late against the trunk's target after the trim;
-  the port registers and every timing check pass with it. It was not traced
-  why the new clock wires are slower.
+  pads stay up to 61 ps late against the trunk's target after the trim, as
+  the fifth route's own wires left them (52 to 60 ps, ``doc/integration.rst``);
+  the port registers and every timing check pass with it.
 * The typical corner of the stages' own timing was not read; sign-off reads
   it.
