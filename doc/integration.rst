@@ -359,8 +359,8 @@ late at SS. Its port registers lie within 45.5 ps at SS and its insertion is
 again on the new wires and swapped 64 clock cells; the port registers then lie
 within 17.6, 7.0 and 14.4 ps at SS, TT and FF, and the insertion is 816.0 ps (top
 sign-off after the ECOs). The routing ECO now routes every net again, clock
-nets included; the trim then swapped 72 clock cells, slices 5 and 7 stay 55
-and 61 ps late at SS, as on the fifth route's own wires, and the top that
+nets included; the trim then swapped 72 clock cells, slices 4, 5 and 7 stay 55
+to 61 ps late at SS, as on the fifth route's own wires, and the top that
 signs off has its port registers within 13.9, 10.1 and 16.3 ps at SS, TT and
 FF and an insertion of 817.8 ps (``build/signoff/top_v7``).
 
