@@ -152,10 +152,13 @@ TOP_KIT_FIX_VARIANT = kit_eco_fix
 TOP_KIT_FIX_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
 TOP_KIT_FIX_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
 TOP_KIT_FIX_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
+# Every net is routed again: six attempts of the new cells' nets among held
+# ones left 17, 7, 3, 8 and 5 markers on routed nets at the fresh checks
+TOP_KIT_FIX_ROUTE_ALL ?= 1
 
 $(TOP_KIT_FIX_RESULTS)/5_route.odb: $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
 		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
-	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,$(TOP_KIT_FIX_RESULTS),$(TOP_KIT_FIX_REPORTS),$(TOP_KIT_FIX_LOGS),$(TOP_KIT_ECO_OPENROAD))
+	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,$(TOP_KIT_FIX_RESULTS),$(TOP_KIT_FIX_REPORTS),$(TOP_KIT_FIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_FIX_ROUTE_ALL))
 
 $(TOP_KIT_FIX_RESULTS)/6_final.gds: $(TOP_KIT_FIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
 	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_FIX_VARIANT) do-finish > $(TOP_KIT_FIX_LOGS)/6_finish.log 2>&1

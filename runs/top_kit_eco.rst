@@ -356,6 +356,41 @@ updated kit (``signoff/pcu_top_eco.toml``), and the count of banned instances
 reads it. ``TOP_KIT_ECO_ROUTE_ALL=1`` would route every net again inside the
 kit ECO instead; it was not run.
 
+Fix stage on the updated kit
+----------------------------
+
+The fix stage (``make top-kit-eco``, variant ``kit_eco_fix``, four threads)
+put 21 ``BUFx4f`` repeaters on the nets with a load over 315 ps at SS (no
+hold cell was needed: hold is +2.6 ps at FF) and routed their 42 nets among
+the held ones. The router ended its first attempt with four violations after
+eight passes, and each later attempt, in a session of its own, routed the nets
+that the last one's markers or the fresh-session check named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - markers on routed nets at the fresh check
+   * - 1
+     - router left 4 (not checked)
+   * - 2
+     - 17 (22 nets named)
+   * - 3
+     - 7
+   * - 4
+     - 3
+   * - 5
+     - 8
+   * - 6
+     - 5; the stage stopped after its six attempts
+
+As on the frozen top's held route, each attempt made new corner and
+end-of-line markers against the held metal, which the router does not see.
+The kit's stage therefore routes every net again (``TOP_KIT_FIX_ROUTE_ALL=1``,
+``flow/pcu_top/eco_fix.tcl`` with ``ECO_ROUTE_ALL=1``), as the frozen top's
+routing ECO does; that run was started beside the held attempts, at eight
+threads, on the same 21 repeaters (variant ``kit_eco_fix_all``).
+
 Open and unchecked
 ==================
 

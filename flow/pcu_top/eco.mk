@@ -172,7 +172,7 @@ top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
 
 # The fix stage and its route attempts, for the frozen top and for its
 # kit-update ECO:
-# $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad)
+# $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad,route_all)
 define eco_fix_stage
 	mkdir -p $(6) $(5)
 	rm -f $(4)/5_route*.odb $(6)/5_*.log
@@ -180,7 +180,7 @@ define eco_fix_stage
 		ECO_OUT=$(4) ECO_REPORT=$(5)/eco.rpt \
 		ECO_SLEW_CELL=$(TOP_FIX_SLEW_CELL) ECO_SLEW_TARGET=$(TOP_FIX_SLEW_TARGET) \
 		ECO_HOLD_CELL=$(TOP_FIX_HOLD_CELL) ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_FIX_SETUP_GUARD) \
-		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) ECO_ROUTE_ALL=$(TOP_FIX_ROUTE_ALL) \
+		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) ECO_ROUTE_ALL=$(8) \
 		$(7) flow/pcu_top/eco_fix.tcl > $(6)/5_eco.log 2>&1; \
 	status=$$?; attempt=1; log=$(6)/5_eco.log; \
 	while true; do \
@@ -214,7 +214,7 @@ endef
 $(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
 		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
 	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD))
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD),$(TOP_FIX_ROUTE_ALL))
 
 top-eco-fix-final: $(TOP_FIX_RESULTS)/6_final.gds
 
