@@ -394,27 +394,18 @@ threads, on the same 21 repeaters (variant ``kit_eco_fix_all``).
 Open and unchecked
 ==================
 
-* The top does not sign off on the updated kit. The worst misses are on the
-  capture bus and on the reset pin in shift, and all were there in the frozen
-  top. By sign-off on either kit's rules, the kit update took the worst
-  setup path from -71.3 to -90.3 ps and added 74 slew pins, and the LVT flops
-  that replace the banned ones took ``cap_out[74]`` from -28.1 to -44.3 ps.
-  The frozen top that this stage is meant for should carry the routing ECO's
-  repeaters on the capture bus and its hold chain on ``rst_n``. Run on it,
-  the stage may need few or no buffers.
-* The buffered variant did not route clean (seven M2 shorts, above), so no
-  buffer or hold cell is in the database, and the route of changed nets
-  alone, at some 20 minutes a pass on this die, is untried to the end. The
-  stage's default stays at 80 new cells. The shorts' places were not read,
-  since the router writes its report only when it ends.
-* ``-D frozen=build/pcu_top_v5`` names the frozen top for this run. Without
-  it the configuration reads ``build/pcu_top``, where the top's final is not
-  built yet.
-* Sign-off was run with ``--only slack,electrical,clocks,routing,frozen``
-  and, apart, ``--only faults``. Drop, DRC, LVS, antennas, levels and the
-  logic checks were not run.
-* The kit-ECO slice's timing views in ``build/pcu_slice_kit_eco/views`` were
-  written before that slice's last re-route (its corner-spacing fix), and the
-  stage took them as they stood. The GDS merged here is the re-routed one.
+* The top does not sign off on the updated kit, and its sign-off was not run
+  on the new frozen top. The kit ECO's swaps leave setup at -0.0 ps at SS on
+  one endpoint and 13 slew pins by the stage's own timing; the fix stage's
+  held route did not come clean in six attempts, and the route of every net
+  of its variant ``kit_eco_fix_all`` had not ended when the session stopped
+  (first pass 3,469 violations, second pass about 700 at its last reading),
+  so no database of the fix stage exists on the updated kit.
+* The earlier rows of this record (the held route's top, ``top_eco_v6``) no
+  longer describe the frozen top that signs off.
+* ``-D frozen=build/pcu_top_v5`` names the frozen top for a run. Without it
+  the configuration reads ``build/pcu_top``.
+* The stage's default for new cells inside the kit ECO itself
+  (``TOP_KIT_ECO_BUFFERS``) is 0: the fix stage adds them.
 * Flat timing on the updated kit was not run, and ``eco/slice_kit_eco.tcl``
   still has its own copy of the shared procedures.

@@ -56,7 +56,7 @@ from `env_ready`.
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
 | flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
-| top on the updated kit | 0 or better, no banned cell | after the swaps: setup -0.0 ps at SS on 1 endpoint, hold +2.6 ps at FF, 13 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT; not yet judged by sign-off on this top | the top kit-update ECO's own timing (`make top-kit-eco-timing`), `runs/top_kit_eco.rst` |
+| top on the updated kit | 0 or better, no banned cell | after the swaps: setup -0.0 ps at SS on 1 endpoint, hold +2.6 ps at FF, 13 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT; the fix stage's route not finished, and not judged by sign-off on this top | the top kit-update ECO's own timing (`make top-kit-eco-timing`), `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -110,20 +110,25 @@ review or a failing test.
 
 Open:
 - The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) is not
-  signed off. On the new frozen top its swaps took setup at SS from -6.0 to
-  -0.0 ps (one endpoint) and slew pins from 27 to 13 with 62 cells resized (29
-  banned SLVT flops to LVT, 0 banned left); the fix stage then adds 21
-  repeaters on the updated kit and routes their nets among held ones, and its
-  fresh-session checks found markers on routed nets after the first attempts
-  (17 after the second). Its whole sign-off on the updated kit has not been
-  run on this database.
+  signed off, and sign-off has not judged it on the new frozen top. Its swaps
+  took setup at SS from -6.0 to -0.0 ps (one endpoint) and slew pins from 27 to
+  13 with 62 cells resized (29 banned SLVT flops to LVT, 0 banned left). The
+  fix stage then put 21 repeaters on the slew nets; routed among held nets,
+  six attempts left 17, 7, 3, 8 and 5 markers on routed nets at the fresh
+  checks, so the stage now routes every net again
+  (`TOP_KIT_FIX_ROUTE_ALL=1`), and that route had not ended when the session
+  stopped. `make views-eco-pcu_top` therefore stops for want of its
+  database.
 - Flat timing (`build/flat_v7`): setup at SS in `func` misses by 41.1 ps on
   54 endpoints, all from `env_ready` into `u_gather`. The top's own sign-off
   meets them (+6.9 ps worst), since it counts the 500 ps input budget from the
   mean register arrival of the top alone (817.8 ps at SS), where the flat run
   takes the mean over the slices' registers as well (917.6 ps).
 - Release 1.0 is not declared: it needs every level, the kit-update ECOs
-  included, to pass `signoff run --release`.
+  included, to pass `signoff run --release`. The frozen slice passes it
+  (`build/signoff/slice_release`, SIGNOFF PASS, 29 checks); a `--release` run
+  of the frozen top was started and stopped to free the machine for the kit
+  ECO's route, since the release could not pass without that level.
 - CI: the last measured run before the top's checks went side by side took
   1,257 s (commit 3c3f8c6, nothing else running). Commit 0ead7cf, with the
   three top check sessions side by side, passed in 1,459 s on a clean clone
