@@ -125,8 +125,9 @@ Open:
   mean register arrival of the top alone (817.8 ps at SS), where the flat run
   takes the mean over the slices' registers as well (917.6 ps).
 - Release 1.0 is not declared: it needs every level, the kit-update ECOs
-  included, to pass `signoff run --release`. The frozen slice passes it
-  (`build/signoff/slice_release`, SIGNOFF PASS, 29 checks); a `--release` run
+  included, to pass `signoff run --release`. The frozen slice and the slice's
+  kit-update ECO pass it (`build/signoff/slice_release`, SIGNOFF PASS, 29
+  checks; `build/signoff/slice_eco_release`, SIGNOFF PASS, 31 checks); a `--release` run
   of the frozen top was started and stopped to free the machine for the kit
   ECO's route, since the release could not pass without that level.
 - CI: the last measured run before the top's checks went side by side took
