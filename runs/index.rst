@@ -355,3 +355,14 @@ estimates. Records of the runs that decided something are beside this table.
      - not judged
      - -
      - ``top_kit_eco.rst``
+   * - top, kit-update ECO, fix stage with the route of every net
+     - deda095
+     - top
+     - GDS; sign-off of slack, electrical, clocks and frozen on the updated kit
+     - met
+     - 0
+     - -12.1 (FF, 15 endpoints)
+     - -
+     - 0 router violations; fresh check 0 on the new nets
+     - -
+     - ``top_kit_eco.rst``

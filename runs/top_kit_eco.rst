@@ -391,16 +391,46 @@ The kit's stage therefore routes every net again (``TOP_KIT_FIX_ROUTE_ALL=1``,
 routing ECO does; that run was started beside the held attempts, at eight
 threads, on the same 21 repeaters (variant ``kit_eco_fix_all``).
 
+The route of every net (variant ``kit_eco_fix_all``, then moved to
+``kit_eco_fix``, which the make files and the sign-off configuration name)
+converged in five passes and 75 minutes at eight threads beside other runs:
+
+.. code-block:: text
+
+   3469  453  243  7  0
+
+and the fresh-session check found no marker on the 42 nets of the new cells
+(131 markers elsewhere, the checker's view of the whole die, which sign-off's
+routing check does not count on the frozen top).
+
+``signoff run -j 8 signoff/pcu_top_eco.toml -D frozen=build/pcu_top_v5 -D
+work=build/pcu_top_kit_eco --only slack,electrical,routing,clocks,frozen,faults
+--out build/signoff/top_eco_v7`` judged the result on the updated kit. Setup
+now passes at every corner, and frozen and clocks pass, but routing every net
+again moved the timing that the swaps had settled:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/FF: -0.012093 ns, u_sequencer/beat_sample[47]$_DFF_P_/QN
+              to u_fanout_south/row_sample[47]$_DFF_P_/D; 15 of 3399 endpoints miss
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 41 pins over; worst u_gather/place7970/A 0.4015 ns
+   PASS  frozen       6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+
+The frozen top needed the same two rounds after its route of every net (a
+swap ECO and then the fix stage, ``runs/top_eco_route.rst``); on the updated
+kit neither was run again on this route for time.
+
 Open and unchecked
 ==================
 
-* The top does not sign off on the updated kit, and its sign-off was not run
-  on the new frozen top. The kit ECO's swaps leave setup at -0.0 ps at SS on
-  one endpoint and 13 slew pins by the stage's own timing; the fix stage's
-  held route did not come clean in six attempts, and the route of every net
-  of its variant ``kit_eco_fix_all`` had not ended when the session stopped
-  (first pass 3,469 violations, second pass about 700 at its last reading),
-  so no database of the fix stage exists on the updated kit.
+* The top does not sign off on the updated kit: after the route of every net
+  of its fix stage, hold misses by 12.1 ps at FF on 15 endpoints and 41 pins
+  are over the slew limit at SS (worst 401.5 ps). A swap round and a fix
+  round on this route, as on the frozen top, are the next step. Drop, DRC,
+  LVS, the logic checks and the whole run were not run on it.
 * The earlier rows of this record (the held route's top, ``top_eco_v6``) no
   longer describe the frozen top that signs off.
 * ``-D frozen=build/pcu_top_v5`` names the frozen top for a run. Without it

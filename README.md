@@ -32,7 +32,8 @@ routed and ECO'd layout whole (SIGNOFF PASS, 28 checks) and the top's fifth
 route after its routing ECO, swap ECO and fix stage whole (SIGNOFF PASS,
 29 checks, `build/signoff/top_v7`, recorded in `runs/signoff.csv`). On the
 updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks);
-**the top's kit-update ECO is not signed off** (see below), so the design is
+**the top's kit-update ECO is not signed off** (hold and slew misses, see
+below), so the design is
 not signed off after the kit update, and release 1.0 is not declared. Flat
 timing across both levels misses setup at SS in `func` by 41.1 ps on paths
 from `env_ready`.
@@ -56,7 +57,7 @@ from `env_ready`.
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
 | flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
-| top on the updated kit | 0 or better, no banned cell | after the swaps: setup -0.0 ps at SS on 1 endpoint, hold +2.6 ps at FF, 13 slew pins (misses); 0 banned instances after 29 SLVT flops went to LVT; the fix stage's route not finished, and not judged by sign-off on this top | the top kit-update ECO's own timing (`make top-kit-eco-timing`), `runs/top_kit_eco.rst` |
+| top on the updated kit | 0 or better, no banned cell | setup met; hold -12.1 ps at FF on 15 endpoints and 41 slew pins at SS, worst 401.5 ps (misses); 0 banned instances after 29 SLVT flops went to LVT; clocks and frozen pass | sign-off of slack, electrical, clocks and frozen on the kit ECO's fix stage (`build/signoff/top_eco_v7`), `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -110,15 +111,19 @@ review or a failing test.
 
 Open:
 - The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) is not
-  signed off, and sign-off has not judged it on the new frozen top. Its swaps
-  took setup at SS from -6.0 to -0.0 ps (one endpoint) and slew pins from 27 to
-  13 with 62 cells resized (29 banned SLVT flops to LVT, 0 banned left). The
-  fix stage then put 21 repeaters on the slew nets; routed among held nets,
-  six attempts left 17, 7, 3, 8 and 5 markers on routed nets at the fresh
-  checks, so the stage now routes every net again
-  (`TOP_KIT_FIX_ROUTE_ALL=1`), and that route had not ended when the session
-  stopped. `make views-eco-pcu_top` therefore stops for want of its
-  database.
+  signed off. On the new frozen top its swaps took setup at SS from -6.0 to
+  -0.0 ps and slew pins from 27 to 13 with 62 cells resized (29 banned SLVT
+  flops to LVT, 0 banned left). The fix stage then put 21 repeaters on the
+  slew nets; routed among held nets, six attempts left 17, 7, 3, 8 and 5
+  markers on routed nets, so the stage now routes every net again
+  (`TOP_KIT_FIX_ROUTE_ALL=1`), which converged clean in 75 minutes. Sign-off
+  on the updated kit (`build/signoff/top_eco_v7`, slack, electrical, clocks,
+  frozen; routing and faults had not ended at the session's stop) then
+  passed setup, clocks and frozen but missed hold by 12.1 ps at FF on 15
+  endpoints and slew on 41 pins at SS (worst 401.5 ps): the re-route moved
+  the timing, and the swap and fix rounds that closed the frozen top after
+  its own route of every net were not run again here. The whole sign-off of
+  the kit ECO on this top was not run.
 - Flat timing (`build/flat_v7`): setup at SS in `func` misses by 41.1 ps on
   54 endpoints, all from `env_ready` into `u_gather`. The top's own sign-off
   meets them (+6.9 ps worst), since it counts the 500 ps input budget from the
