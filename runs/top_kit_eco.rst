@@ -406,7 +406,8 @@ routing check does not count on the frozen top).
 ``signoff run -j 8 signoff/pcu_top_eco.toml -D frozen=build/pcu_top_v5 -D
 work=build/pcu_top_kit_eco --only slack,electrical,routing,clocks,frozen,faults
 --out build/signoff/top_eco_v7`` judged the result on the updated kit. Setup
-now passes at every corner, and frozen and clocks pass, but routing every net
+now passes at every corner, and frozen, clocks, routing and the banned-cell
+fault pass, but routing every net
 again moved the timing that the swaps had settled:
 
 .. code-block:: text
@@ -418,6 +419,8 @@ again moved the timing that the swaps had settled:
          fail slew/func/SS: 41 pins over; worst u_gather/place7970/A 0.4015 ns
    PASS  frozen       6 of 6 items passed
    PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  faults       1 of 1 items passed
 
 The frozen top needed the same two rounds after its route of every net (a
 swap ECO and then the fix stage, ``runs/top_eco_route.rst``); on the updated
@@ -430,7 +433,9 @@ Open and unchecked
   of its fix stage, hold misses by 12.1 ps at FF on 15 endpoints and 41 pins
   are over the slew limit at SS (worst 401.5 ps). A swap round and a fix
   round on this route, as on the frozen top, are the next step. Drop, DRC,
-  LVS, the logic checks and the whole run were not run on it.
+  LVS, the logic checks and the whole run were not run on it. ``make
+  views-eco-pcu_top`` built the top's views after the kit update from this
+  database.
 * The earlier rows of this record (the held route's top, ``top_eco_v6``) no
   longer describe the frozen top that signs off.
 * ``-D frozen=build/pcu_top_v5`` names the frozen top for a run. Without it

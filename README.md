@@ -57,7 +57,7 @@ from `env_ready`.
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
 | flat setup and hold, both netlists | 0 or better | SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst` |
-| top on the updated kit | 0 or better, no banned cell | setup met; hold -12.1 ps at FF on 15 endpoints and 41 slew pins at SS, worst 401.5 ps (misses); 0 banned instances after 29 SLVT flops went to LVT; clocks and frozen pass | sign-off of slack, electrical, clocks and frozen on the kit ECO's fix stage (`build/signoff/top_eco_v7`), `runs/top_kit_eco.rst` |
+| top on the updated kit | 0 or better, no banned cell | setup met; hold -12.1 ps at FF on 15 endpoints and 41 slew pins at SS, worst 401.5 ps (misses); 0 banned instances after 29 SLVT flops went to LVT; clocks, frozen and routing pass | sign-off of slack, electrical, clocks, frozen, routing and faults on the kit ECO's fix stage (`build/signoff/top_eco_v7`), `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -117,9 +117,9 @@ Open:
   slew nets; routed among held nets, six attempts left 17, 7, 3, 8 and 5
   markers on routed nets, so the stage now routes every net again
   (`TOP_KIT_FIX_ROUTE_ALL=1`), which converged clean in 75 minutes. Sign-off
-  on the updated kit (`build/signoff/top_eco_v7`, slack, electrical, clocks,
-  frozen; routing and faults had not ended at the session's stop) then
-  passed setup, clocks and frozen but missed hold by 12.1 ps at FF on 15
+  on the updated kit (`build/signoff/top_eco_v7`: slack, electrical, clocks,
+  frozen, routing and faults) then passed setup, clocks, frozen, routing and
+  the banned-cell fault but missed hold by 12.1 ps at FF on 15
   endpoints and slew on 41 pins at SS (worst 401.5 ps): the re-route moved
   the timing, and the swap and fix rounds that closed the frozen top after
   its own route of every net were not run again here. The whole sign-off of
