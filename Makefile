@@ -107,7 +107,7 @@ endef
 $(eval $(call handoff_views,frozen,pcu_slice,$(SLICE_FINAL_RESULTS),$(SLICE_PLATFORM_DIR),$(SLICE_SDC),$(SLICE_OPENROAD),))
 $(eval $(call handoff_views,frozen,pcu_top,$(TOP_FINAL_RESULTS),$(TOP_PLATFORM_DIR),$(TOP_SDC),$(TOP_OPENROAD),pcu_slice))
 $(eval $(call handoff_views,eco,pcu_slice,$(SLICE_KIT_ECO_RESULTS),$(KIT_UPDATE_PLATFORM_DIR),$(SLICE_SDC),$(SLICE_OPENROAD),))
-$(eval $(call handoff_views,eco,pcu_top,$(TOP_KIT_FINAL_RESULTS),$(TOP_KIT_ECO_PLATFORM_DIR),$(TOP_KIT_ECO_SDC),$(TOP_OPENROAD),pcu_slice))
+$(eval $(call handoff_views,eco,pcu_top,$(TOP_KIT_LAST_RESULTS),$(TOP_KIT_ECO_PLATFORM_DIR),$(TOP_KIT_ECO_SDC),$(TOP_OPENROAD),pcu_slice))
 
 views-frozen: views-frozen-pcu_slice views-frozen-pcu_top
 views-eco: views-eco-pcu_slice views-eco-pcu_top

@@ -138,18 +138,19 @@ top-kit-eco-timing: $(foreach stage,before after,$(foreach mode,func shift,$(TOP
 # slice that it holds. The sign-off configuration runs the top's count on a
 # clean copy and on one with a banned flop planted.
 top-kit-eco-count:
-	$(MAKE) --no-print-directory count-banned KIT_UPDATE_OUT=$(TOP_KIT_FINAL_REPORTS) \
-		COUNT_TOP_DB=$(TOP_KIT_FINAL_RESULTS)/6_final.odb COUNT_SLICE_DB=$(SLICE_KIT_ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory count-banned KIT_UPDATE_OUT=$(TOP_KIT_LAST_REPORTS) \
+		COUNT_TOP_DB=$(TOP_KIT_LAST_RESULTS)/6_final.odb COUNT_SLICE_DB=$(SLICE_KIT_ECO_RESULTS)/6_final.odb
 
 top-kit-eco-banned-case:
-	CASE_DB=$(TOP_KIT_FINAL_RESULTS)/6_final.odb $(KIT_UPDATE_OPENROAD) tests/cases/banned_flop_in_eco.tcl
+	CASE_DB=$(TOP_KIT_LAST_RESULTS)/6_final.odb $(KIT_UPDATE_OPENROAD) tests/cases/banned_flop_in_eco.tcl
 
 # Repeaters and hold cells where no swap mends, on the updated kit: the
 # frozen top's fix stage (flow/pcu_top/eco_fix.tcl) on the kit ECO's database
 # and its extraction with the updated rules, as a variant of its own. A swap
 # round, a second fix stage, a swap round and a last fix stage follow on its
-# route (kit_eco_swap, kit_eco_refix, kit_eco_trim and kit_eco_final below);
-# the last is the top that signs off on the updated kit.
+# route (kit_eco_swap, kit_eco_refix, kit_eco_trim, kit_eco_final,
+# kit_eco_close and kit_eco_flat below); the last is the top that signs off on
+# the updated kit.
 TOP_KIT_FIX_VARIANT = kit_eco_fix
 TOP_KIT_FIX_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
 TOP_KIT_FIX_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
@@ -265,8 +266,7 @@ $(TOP_KIT_TRIM_RESULTS)/6_final.odb $(TOP_KIT_TRIM_RESULTS)/6_final.spef: $(TOP_
 # From the seventh attempt the fresh checks named only four markers on one
 # net that a check centred on them does not find again and that sign-off's
 # routing check does not count (tile-edge markers), so here a marker counts
-# only if a check centred on it finds it again. This is the top that signs off
-# on the updated kit.
+# only if a check centred on it finds it again.
 TOP_KIT_FINAL_VARIANT = kit_eco_final
 TOP_KIT_FINAL_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FINAL_VARIANT)
 TOP_KIT_FINAL_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FINAL_VARIANT)
@@ -296,11 +296,117 @@ $(TOP_KIT_FINAL_REPORTS)/timing_after_func.rpt $(TOP_KIT_FINAL_REPORTS)/timing_a
 .PHONY: top-kit-eco-final
 top-kit-eco-final: $(TOP_KIT_FINAL_RESULTS)/6_final.gds
 
+# A closing stage, among held nets, for what sign-off and flat timing found on
+# the last fix stage: two pins over the slew limit at SS (370.8 ps behind that
+# stage's own repeater on the capture bus, whose net it estimated from
+# placement, and 324.6 ps from slice 6's out_data[202]), which the slew
+# repeaters mend on that stage's extraction; 73 flat setup misses at SS in
+# func, of two kinds. Six start at the top and end in slices 0 and 3 behind
+# 480 to 1,160 ps of slew at the slice pin, where the slice's view, whose
+# setup values do not depend on slew, leaves up to 185 ps unseen: each slice
+# input over TOP_KIT_CLOSE_BLOCK_SLEW ps whose setup slack is under
+# TOP_KIT_CLOSE_BLOCK_GUARD ps gets a repeater. The others run from env_ready
+# through the gather's load-enable buffers, which stood 47 um below the logic
+# that drives them and that they drive: such buffers go to their loads. A
+# repeater may stand anywhere along its net's wires (1 um apart), since the
+# last stage's capture-bus repeater stood at the end of a 180 um wire. A first
+# run of this stage repeated one corner-spacing marker between two of its new
+# nets at a slice 3 pin from its third attempt on, since each attempt routed
+# the same two nets among the same held metal, so when an attempt's markers
+# name the very nets that it routed, every net within 0.3 um of them goes to
+# the next attempt too (a second run that sent every net within 1 um of each
+# marker from the first check on grew from 11 markers to 82 on 474 nets).
+TOP_KIT_CLOSE_VARIANT = kit_eco_close
+TOP_KIT_CLOSE_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)
+TOP_KIT_CLOSE_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)
+TOP_KIT_CLOSE_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)
+TOP_KIT_CLOSE_BLOCK_SLEW ?= 300
+TOP_KIT_CLOSE_BLOCK_GUARD ?= 250
+TOP_KIT_CLOSE_MOVE_DETOUR ?= 30
+TOP_KIT_CLOSE_MOVE_NEAR ?= 20
+TOP_KIT_CLOSE_MOVE_GUARD ?= 40
 
-top-kit-eco: top-kit-eco-timing $(TOP_KIT_FINAL_REPORTS)/timing_after_func.rpt $(TOP_KIT_FINAL_REPORTS)/timing_after_shift.rpt
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_CHECK_RECHECK = 2
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_ATTEMPTS = 10
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_BLOCK_SLEW = $(TOP_KIT_CLOSE_BLOCK_SLEW)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_BLOCK_GUARD = $(TOP_KIT_CLOSE_BLOCK_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_DETOUR = $(TOP_KIT_CLOSE_MOVE_DETOUR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_NEAR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_ROUTE_SAMPLE = 1
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_CHECK_NEAR = 0.3
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
+		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+	@test $(TOP_KIT_FINAL_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FINAL_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,$(TOP_KIT_CLOSE_RESULTS),$(TOP_KIT_CLOSE_REPORTS),$(TOP_KIT_CLOSE_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
+
+$(TOP_KIT_CLOSE_RESULTS)/6_final.gds: $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_CLOSE_VARIANT) do-finish > $(TOP_KIT_CLOSE_LOGS)/6_finish.log 2>&1
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_CLOSE_VARIANT) do-gds > $(TOP_KIT_CLOSE_LOGS)/6_gds.log 2>&1
+
+$(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_CLOSE_RESULTS)/6_final.spef: $(TOP_KIT_CLOSE_RESULTS)/6_final.gds ;
+
+$(TOP_KIT_CLOSE_REPORTS)/timing_after_func.rpt $(TOP_KIT_CLOSE_REPORTS)/timing_after_shift.rpt &: \
+		$(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_CLOSE_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_CLOSE_RESULTS)/6_final.spef,func,../$(TOP_KIT_CLOSE_VARIANT)/timing_after_func)
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_CLOSE_RESULTS)/6_final.spef,shift,../$(TOP_KIT_CLOSE_VARIANT)/timing_after_shift)
+
+.PHONY: top-kit-eco-close
+top-kit-eco-close: $(TOP_KIT_CLOSE_RESULTS)/6_final.gds
+
+# A swap round for flat timing. On the closing stage, flat timing missed by
+# 2.2 and 0.6 ps on two capture-bus inputs (cap_in[99] and cap_in[10]), which
+# the top's own timing meets by some 45 ps: flat timing counts the inputs'
+# budgets from the mean clock arrival over the slices' registers as well,
+# 47.3 ps later at SS. Here the Vt swaps of eco_swap.tcl run with the
+# functional core inputs' budgets TOP_KIT_FLAT_INPUT_SHIFT ps tighter
+# (flow/pcu_top/flat_inputs.tcl), in that session alone. Swaps move no wire.
+TOP_KIT_FLAT_VARIANT = kit_eco_flat
+TOP_KIT_FLAT_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
+TOP_KIT_FLAT_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
+TOP_KIT_FLAT_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
+TOP_KIT_FLAT_INPUT_SHIFT ?= 48
+
+$(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
+		flow/common/eco_swap.tcl flow/pcu_top/flat_inputs.tcl
+	@test $(TOP_KIT_CLOSE_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_CLOSE_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	mkdir -p $(TOP_KIT_FLAT_LOGS) $(TOP_KIT_FLAT_REPORTS)
+	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
+		ECO_SPEF_SLOW=$(TOP_KIT_CLOSE_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_KIT_CLOSE_RESULTS)/6_final.spef \
+		ECO_OUT=$(TOP_KIT_FLAT_RESULTS) ECO_REPORT=$(TOP_KIT_FLAT_REPORTS)/eco.rpt \
+		ECO_SETUP_MARGIN=$(TOP_KIT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_KIT_ECO_HOLD_MARGIN) \
+		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_KIT_FLAT_INPUT_SHIFT) \
+		$(TOP_KIT_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_KIT_FLAT_LOGS)/5_eco.log 2>&1 \
+		|| { tail -n 20 $(TOP_KIT_FLAT_LOGS)/5_eco.log; exit 1; }
+	cat $(TOP_KIT_FLAT_REPORTS)/eco.rpt
+
+$(TOP_KIT_FLAT_RESULTS)/6_final.gds: $(TOP_KIT_FLAT_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_FLAT_VARIANT) do-finish > $(TOP_KIT_FLAT_LOGS)/6_finish.log 2>&1
+	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_FLAT_VARIANT) do-gds > $(TOP_KIT_FLAT_LOGS)/6_gds.log 2>&1
+
+$(TOP_KIT_FLAT_RESULTS)/6_final.odb $(TOP_KIT_FLAT_RESULTS)/6_final.spef: $(TOP_KIT_FLAT_RESULTS)/6_final.gds ;
+
+$(TOP_KIT_FLAT_REPORTS)/timing_after_func.rpt $(TOP_KIT_FLAT_REPORTS)/timing_after_shift.rpt &: \
+		$(TOP_KIT_FLAT_RESULTS)/6_final.odb $(TOP_KIT_FLAT_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_FLAT_RESULTS)/6_final.spef,func,../$(TOP_KIT_FLAT_VARIANT)/timing_after_func)
+	$(call top_kit_eco_timing,$<,$(TOP_KIT_FLAT_RESULTS)/6_final.spef,shift,../$(TOP_KIT_FLAT_VARIANT)/timing_after_shift)
+
+.PHONY: top-kit-eco-flat
+top-kit-eco-flat: $(TOP_KIT_FLAT_RESULTS)/6_final.gds
+
+# The top that signs off on the updated kit is the flat swap round's
+TOP_KIT_LAST_RESULTS = $(TOP_KIT_FLAT_RESULTS)
+TOP_KIT_LAST_REPORTS = $(TOP_KIT_FLAT_REPORTS)
+
+
+top-kit-eco: top-kit-eco-timing $(TOP_KIT_LAST_REPORTS)/timing_after_func.rpt $(TOP_KIT_LAST_REPORTS)/timing_after_shift.rpt
 	cat $(TOP_KIT_ECO_REPORTS)/kit_eco.rpt $(TOP_KIT_FIX_REPORTS)/eco.rpt $(TOP_KIT_SWAP_REPORTS)/eco.rpt \
-		$(TOP_KIT_REFIX_REPORTS)/eco.rpt $(TOP_KIT_TRIM_REPORTS)/eco.rpt $(TOP_KIT_FINAL_REPORTS)/eco.rpt
-	cat $(TOP_KIT_FINAL_REPORTS)/timing_after_func.rpt $(TOP_KIT_FINAL_REPORTS)/timing_after_shift.rpt
+		$(TOP_KIT_REFIX_REPORTS)/eco.rpt $(TOP_KIT_TRIM_REPORTS)/eco.rpt $(TOP_KIT_FINAL_REPORTS)/eco.rpt \
+		$(TOP_KIT_CLOSE_REPORTS)/eco.rpt $(TOP_KIT_FLAT_REPORTS)/eco.rpt
+	cat $(TOP_KIT_LAST_REPORTS)/timing_after_func.rpt $(TOP_KIT_LAST_REPORTS)/timing_after_shift.rpt
 	$(MAKE) --no-print-directory top-kit-eco-count
 
 # Sign-off of the top after the kit update, on the updated kit

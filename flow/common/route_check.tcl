@@ -176,8 +176,24 @@ if {$markers != [regexp -all {violation type:} $text]} {
 
 # Nets with metal within CHECK_NEAR um of those markers go too, so that the
 # next attempt routes them together and sees their corners, which it does not
-# on held metal
+# on held metal. With CHECK_PREVIOUS, a file of the nets that the attempt
+# routed, they go only when the markers name those same nets again, since an
+# attempt that routes the same nets among the same held metal repeats its
+# route exactly.
 set near [expr {[info exists ::env(CHECK_NEAR)] ? round($::env(CHECK_NEAR) * $dbu) : 0}]
+if {$near > 0 && [info exists ::env(CHECK_PREVIOUS)] && $::env(CHECK_PREVIOUS) ne ""} {
+  set previous {}
+  if {[file exists $::env(CHECK_PREVIOUS)]} {
+    set channel [open $::env(CHECK_PREVIOUS)]
+    set previous [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+  }
+  if {$previous ne [lsort -unique [dict keys $named]]} {
+    set near 0
+  } else {
+    utl::info FLW 974 "route check: the markers name the [llength $previous] nets of the last attempt again"
+  }
+}
 if {$near > 0 && [llength $touching]} {
   set tile [expr {5 * $dbu}]
   set marked {}

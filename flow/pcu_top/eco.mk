@@ -170,8 +170,27 @@ TOP_FIX_HOLD_CORNERS ?= fast
 # check centred on it finds it again (false markers at the checker's tile
 # edges); empty counts every marker
 TOP_FIX_CHECK_RECHECK ?=
+# A distance in um here lists, with the nets of each marker, every net with
+# metal that near it, for the next attempt, once an attempt's markers name the
+# very nets that it routed; empty lists the marker's nets
+TOP_FIX_CHECK_NEAR ?=
 # 1 routes every signal net again in the first attempt, as the routing ECO does
 TOP_FIX_ROUTE_ALL ?= 0
+# A slew in ps here gives a repeater (TOP_FIX_BLOCK_CELL) to each slice input
+# over it at SS whose setup slack is under TOP_FIX_BLOCK_GUARD ps; empty adds
+# none
+TOP_FIX_BLOCK_SLEW ?=
+TOP_FIX_BLOCK_GUARD ?=
+TOP_FIX_BLOCK_CELL ?= $(TOP_FIX_SLEW_CELL)
+# A distance in um here moves each buffer that stands further than that from
+# its loads, while its driver is within TOP_FIX_MOVE_NEAR um of them, on a path
+# short of TOP_FIX_MOVE_GUARD ps at SS, to its loads; empty moves none
+TOP_FIX_MOVE_DETOUR ?=
+TOP_FIX_MOVE_NEAR ?=
+TOP_FIX_MOVE_GUARD ?=
+# A step in um here lets a repeater stand at points that far apart along each
+# wire of the net's route; empty takes only the ends of its shapes
+TOP_FIX_ROUTE_SAMPLE ?=
 
 # The top that signs off is this variant
 TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
@@ -185,7 +204,7 @@ top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
 # $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad,route_all,route_plain)
 define eco_fix_stage
 	mkdir -p $(6) $(5)
-	rm -f $(4)/5_route*.odb $(6)/5_*.log
+	rm -f $(4)/5_route*.odb $(6)/5_*.log $(4)/eco_route_previous.txt
 	ECO_VARS=$(1) ECO_DB=$(2) ECO_SDC=$(TOP_SDC) ECO_SPEF=$(3) \
 		ECO_OUT=$(4) ECO_REPORT=$(5)/eco.rpt \
 		ECO_SLEW_CELL=$(TOP_FIX_SLEW_CELL) ECO_SLEW_TARGET=$(TOP_FIX_SLEW_TARGET) \
@@ -193,6 +212,9 @@ define eco_fix_stage
 		ECO_ROUTE_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) ECO_ROUTE_ALL=$(8) ECO_ROUTE_PLAIN=$(or $(9),0) \
 		ECO_SETUP_SPLIT=$(TOP_FIX_SETUP_SPLIT) ECO_SETUP_MARGIN=$(TOP_FIX_SETUP_MARGIN) \
 		ECO_HOLD_CORNERS="$(TOP_FIX_HOLD_CORNERS)" \
+		ECO_BLOCK_SLEW=$(TOP_FIX_BLOCK_SLEW) ECO_BLOCK_GUARD=$(TOP_FIX_BLOCK_GUARD) ECO_BLOCK_CELL=$(TOP_FIX_BLOCK_CELL) \
+		ECO_MOVE_DETOUR=$(TOP_FIX_MOVE_DETOUR) ECO_MOVE_NEAR=$(TOP_FIX_MOVE_NEAR) ECO_MOVE_GUARD=$(TOP_FIX_MOVE_GUARD) \
+		ECO_ROUTE_SAMPLE=$(TOP_FIX_ROUTE_SAMPLE) \
 		$(7) flow/pcu_top/eco_fix.tcl > $(6)/5_eco.log 2>&1; \
 	status=$$?; attempt=1; log=$(6)/5_eco.log; \
 	while true; do \
@@ -200,6 +222,7 @@ define eco_fix_stage
 			CHECK_DB=$(4)/5_route.odb CHECK_NETS=$(4)/eco_route_nets.txt \
 				CHECK_REPORT=$(5)/route_check_$$attempt.rpt CHECK_NAMED=$(4)/eco_route_mend.txt \
 				CHECK_RECHECK=$(TOP_FIX_CHECK_RECHECK) \
+				$(if $(TOP_FIX_CHECK_NEAR),CHECK_NEAR=$(TOP_FIX_CHECK_NEAR) CHECK_PREVIOUS=$(4)/eco_route_previous.txt) \
 				$(7) flow/common/route_check.tcl > $(6)/5_check_$$attempt.log 2>&1 \
 				|| { tail -n 20 $(6)/5_check_$$attempt.log; exit 1; }; \
 			grep FLW-097 $(6)/5_check_$$attempt.log; \
@@ -212,6 +235,7 @@ define eco_fix_stage
 			|| { echo "the routed nets still break rules after $$attempt attempts, see $$log"; exit 1; }; \
 		attempt=$$((attempt + 1)); log=$(6)/5_mend_$$attempt.log; \
 		mv $(4)/5_route_attempt.odb $(4)/5_route_input.odb; \
+		cp $(4)/eco_route_mend.txt $(4)/eco_route_previous.txt; \
 		ECO_VARS=$(1) MEND_DB=$(4)/5_route_input.odb \
 			MEND_NETS=$(4)/eco_route_mend.txt MEND_ROUTED=$(4)/eco_route_nets.txt \
 			MEND_OUT=$(4) MEND_REPORT=$(5)/eco_route_drc_$$attempt.rpt \

@@ -14,6 +14,9 @@
 #   ECO_HOLD_CORNERS) gets a hold cell
 #   (ECO_HOLD_CELL) at its pin, where setup to it at SS has ECO_SETUP_GUARD
 #   ps to spare.
+# * where a level asks for it, a slice input with a slow edge and little setup
+#   slack gets a repeater (ECO_BLOCK_*), and a buffer that stands far from
+#   both its driver and its loads goes to its loads (ECO_MOVE_*), see below.
 # The new cells are legalized with every other cell locked, and only the nets
 # that changed are routed, with every other net held (held_route.tcl). Further
 # attempts and the fresh-session routing check run in sessions of their own
@@ -128,6 +131,50 @@ foreach line [split $report \n] {
   }
 }
 
+# Slice inputs: the slice's timing view gives each input one setup value,
+# whatever the slew at its pin, so a slow edge there costs the slice's first
+# cells more than the top's own timing sees (flat timing on the updated kit
+# found up to 185 ps more behind about 1 ns of slew). Where ECO_BLOCK_SLEW is
+# set, a slice input over it at SS whose setup slack in the top's view is
+# under ECO_BLOCK_GUARD ps gets a repeater (ECO_BLOCK_CELL), placed as the
+# slew repeaters are.
+set block_loads {}
+if {[info exists ::env(ECO_BLOCK_SLEW)] && $::env(ECO_BLOCK_SLEW) ne ""} {
+  foreach var {ECO_BLOCK_GUARD ECO_BLOCK_CELL} {
+    if {![info exists ::env($var)] || $::env($var) eq ""} {
+      puts "ERROR: $var is not set"
+      exit 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[dict exists $slow_loads [$net getName]]} continue
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        puts "ERROR: eco_fix: slice pin $name is not in the timing graph"
+        exit 1
+      }
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {$slew eq "" || $slack eq ""} {
+        puts "ERROR: eco_fix: no slew or slack at $name"
+        exit 1
+      }
+      # An unconstrained pin (scan ports in func) reads INF
+      if {[string is double -strict $slack] && $slew > $::env(ECO_BLOCK_SLEW) && $slack < $::env(ECO_BLOCK_GUARD)} {
+        dict set block_loads [$net getName] $inst [$term getMTerm] 1
+        utl::info FLW 987 [format "eco_fix: slice input %s, slew %.1f ps, setup %.1f ps at SS, repeater on %s" \
+          $name $slew $slack [$net getName]]
+      }
+    }
+  }
+}
+
 # Setup, where ECO_SETUP_SPLIT names a repeater cell: each endpoint short of
 # ECO_SETUP_MARGIN at SS gets a repeater on the net of its path with the most
 # capacitance, a long wire in the routes seen here, driving every load of
@@ -175,13 +222,57 @@ set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 set slew_added 0
 set setup_added 0
+set block_added 0
 set groups [list slew $::env(ECO_SLEW_CELL) $slow_loads]
 if {[dict size $setup_loads]} {
   lappend groups setup $::env(ECO_SETUP_SPLIT) $setup_loads
 }
+if {[dict size $block_loads]} {
+  lappend groups block $::env(ECO_BLOCK_CELL) $block_loads
+}
+# Candidate points for a repeater: the ends of each shape of the net's route,
+# and with ECO_ROUTE_SAMPLE (um) also points that far apart along each wire,
+# so that a long straight wire can be cut near its middle and not only at an
+# end (an earlier stage's capture-bus repeater stood at one end of such a
+# wire, 180 um from its load)
+set sample [expr {[info exists ::env(ECO_ROUTE_SAMPLE)] && $::env(ECO_ROUTE_SAMPLE) ne ""
+  ? round($::env(ECO_ROUTE_SAMPLE) * $dbu) : 0}]
+proc route_points {box} {
+  set points [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]]
+  set step $::sample
+  if {$step > 0} {
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$width > $height} {
+      for {set u [$box xMin]} {$u < [$box xMax]} {incr u $step} {
+        lappend points [list $u [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    } else {
+      for {set v [$box yMin]} {$v < [$box yMax]} {incr v $step} {
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] $v]
+      }
+    }
+  }
+  return $points
+}
+
 foreach {cause cell_name group} $groups {
 set repeater_cell [lindex [get_lib_cells */$cell_name] 0]
+# A slice input gets a repeater of its own, since the slice pins of one net
+# lie up to 190 um apart; the other causes drive every listed load of a net
+set jobs {}
 dict for {name loads} $group {
+  if {$cause eq "block"} {
+    dict for {inst terms} $loads {
+      dict for {mterm -} $terms {
+        lappend jobs $name [dict create $inst [dict create $mterm 1]]
+      }
+    }
+  } else {
+    lappend jobs $name $loads
+  }
+}
+foreach {name loads} $jobs {
   set net [$block findNet $name]
   set driver ""
   foreach term [$net getITerms] {
@@ -221,7 +312,7 @@ dict for {name loads} $group {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set box [$shape cget -shape]
-      foreach point [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMax]]] {
+      foreach point [route_points $box] {
         if {[over_block $point]} continue
         set gap [expr {abs([distance $source $point] - [distance $point $centre])}]
         if {$best eq "" || $gap < $best_gap} {
@@ -278,10 +369,87 @@ if {[llength $hold_skipped]} {
   utl::warn FLW 985 "eco_fix: no hold cell where setup cannot spare it: $hold_skipped"
 }
 
-# New cells are legalized around the locked others
+# Buffers that stand away from their loads: where ECO_MOVE_DETOUR is set, a
+# buffer or inverter whose driver lies within ECO_MOVE_NEAR um of the centre
+# of its loads while it stands more than ECO_MOVE_DETOUR um from that centre,
+# on a path short of ECO_MOVE_GUARD ps at SS, goes to the centre, so that its
+# signal no longer runs out to it and back (on the updated kit, the gather's
+# load-enable buffers stood 47 um from the logic that they drive and that
+# drives them)
+set moved {}
+if {[info exists ::env(ECO_MOVE_DETOUR)] && $::env(ECO_MOVE_DETOUR) ne ""} {
+  foreach var {ECO_MOVE_NEAR ECO_MOVE_GUARD} {
+    if {![info exists ::env($var)] || $::env($var) eq ""} {
+      puts "ERROR: $var is not set"
+      exit 1
+    }
+  }
+  set detour [expr {round($::env(ECO_MOVE_DETOUR) * $dbu)}]
+  set near [expr {round($::env(ECO_MOVE_NEAR) * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![dict exists $original [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} continue
+    set input ""
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      } elseif {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    if {$input eq "" || $output eq ""} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} continue
+    if {[dict exists $slow_loads [$out_net getName]] || [dict exists $block_loads [$out_net getName]]
+        || [dict exists $setup_loads [$out_net getName]]} continue
+    set source ""
+    foreach term [$in_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set source [pin_point $term]
+      }
+    }
+    if {$source eq ""} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach term [$out_net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set count 0
+        break
+      }
+      lassign [pin_point $term] u v
+      incr x $u
+      incr y $v
+      incr count
+    }
+    if {$count == 0 || [llength [$out_net getBTerms]]} continue
+    set centre [list [expr {$x / $count}] [expr {$y / $count}]]
+    set here [pin_point $input]
+    if {[distance $source $centre] >= $near || [distance $here $centre] <= $detour} continue
+    set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::env(ECO_MOVE_GUARD)} continue
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set from [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    $inst setLocation [expr {[lindex $centre 0] - $width / 2}] [expr {[lindex $centre 1] - $height / 2}]
+    dict set moved [$inst getName] 1
+    utl::info FLW 988 [format "eco_fix: %s moved from %.1f %.1f um to its %d loads at %.1f %.1f um (%.1f ps at SS)" \
+      [$inst getName] {*}$from $count [expr {double([lindex $centre 0]) / $dbu}] [expr {double([lindex $centre 1]) / $dbu}] $slack]
+  }
+}
+
+# New and moved cells are legalized around the locked others
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $original [$inst getName]] && ![dict exists $moved [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -292,10 +460,11 @@ foreach inst $locked {
 }
 check_placement
 
-# The new cells' nets lose their wires, and those of the nets that they cut
+# The new and moved cells' nets lose their wires, and those of the nets that
+# they cut
 set routed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]]} continue
+  if {[dict exists $original [$inst getName]] && ![dict exists $moved [$inst getName]]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -354,6 +523,7 @@ foreach name [list "setup worst slack at slow (ps)" "hold worst slack at $hold_c
   puts $channel [format "%-34s %10s %10s" $name $value $result]
 }
 puts $channel "repeaters for slew $slew_added, repeaters for setup $setup_added, hold cells $hold_added, hold endpoints left for setup [llength $hold_skipped]"
+puts $channel "repeaters at slice inputs $block_added, buffers moved to their loads [dict size $moved]"
 puts $channel "nets routed [dict size $routed]"
 close $channel
 puts [exec cat $::env(ECO_REPORT)]
