@@ -309,12 +309,12 @@ top-kit-eco-final: $(TOP_KIT_FINAL_RESULTS)/6_final.gds
 # through the gather's load-enable buffers, which stood 47 um below the logic
 # that drives them and that they drive: such buffers go to their loads. A
 # repeater may stand anywhere along its net's wires (1 um apart), since the
-# last stage's capture-bus repeater stood at the end of a 180 um wire. A first
-# run of this stage repeated one corner-spacing marker between two of its new
-# nets at a slice 3 pin from its third attempt on, since each attempt routed
-# the same two nets among the same held metal, so when an attempt's markers
-# name the very nets that it routed, every net within 0.3 um of them goes to
-# the next attempt too (a second run that sent every net within 1 um of each
+# last stage's capture-bus repeater stood at the end of a 180 um wire. From
+# its third attempt to its fifth, one corner-spacing marker stood at slice 3's
+# pins, between another pair of nets each time; the sixth attempt was clean.
+# Should an attempt's markers name the very nets that it routed, the next
+# attempt would repeat it exactly, so then every net within 0.3 um of them
+# goes to the next attempt too (a run that sent every net within 1 um of each
 # marker from the first check on grew from 11 markers to 82 on 474 nets).
 TOP_KIT_CLOSE_VARIANT = kit_eco_close
 TOP_KIT_CLOSE_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)

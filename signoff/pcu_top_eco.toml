@@ -12,7 +12,7 @@ patience = 3
 frozen = "build/pcu_top"
 frozen_variant = "eco_fix"
 work = "build/pcu_top_kit_eco"
-variant = "kit_eco_final"
+variant = "kit_eco_flat"
 slice = "build/pcu_slice_kit_eco"
 kit = "build/platform_eco/asap7"
 
