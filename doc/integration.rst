@@ -41,7 +41,7 @@ in a folder of its own, from the routed databases below.
      - ``build/views/eco/pcu_slice``, ``build/views/eco/pcu_top``
      - the kit-update ECO of each level on the updated kit (``make slice-kit-eco``
        for the slice; for the top the last variant of ``make top-kit-eco``,
-       ``kit_eco_final``)
+       ``kit_eco_flat``, which signs off on the updated kit)
 
 ``make views-frozen`` and ``make views-eco`` write one state, and
 ``make views-STATE-LEVEL`` one level of it (for example
@@ -586,14 +586,25 @@ change. What changes for integration:
   kit, drop 0.89%. Its mean register arrival in the ECO's views is 413.3,
   318.4 and 265.0 ps at SS, TT and FF (407.2, 313.5 and 260.9 ps frozen), so
   the top's tree, which is frozen, sees the slices about 6 ps later.
-* The top: six stages of swaps, repeaters and hold cells, two of them with a
-  route of every signal net (``runs/top_kit_eco.rst``); its clock tree, pins,
-  outline and logic are the frozen ones. On the updated kit its sign-off
-  reads setup +2.5 ps at SS and hold +3.0 ps at TT (worst), and two pins over
-  the 320 ps slew limit at SS (370.8 and 324.6 ps), which are not mended, so
-  the top is not signed off after the kit update. Its SLVT share is 16.2% of
-  its own cells. Flat timing with the slices misses setup at SS in ``func``
-  by 62.3 ps on paths from the top into slices 3 and 0 and from
-  ``env_ready``: an integrator who times the chip flat sees those paths.
+* The top: eight stages of swaps, repeaters, hold cells and moves, two of
+  them with a route of every signal net (``runs/top_kit_eco.rst``); its clock
+  tree, pins, outline and logic are the frozen ones. On the updated kit its
+  sign-off passes (SIGNOFF PASS, also with ``--release``,
+  ``build/signoff/top_eco_release``); its SLVT
+  share is 16.3% of its own cells. Flat timing with the slices passes at SS
+  and FF in both modes after the kit update; at freeze it misses setup at SS
+  in ``func`` by 41.1 ps on paths from ``env_ready`` (``runs/flat_timing.rst``),
+  so an integrator who times the frozen chip flat sees those paths.
+* Slice inputs and slew: the slice's Liberty views give each input one setup
+  and one hold value, whatever the slew at the pin, so a slow edge at a slice
+  input costs the slice's first cells more than a top that reads the views
+  sees (up to 185 ps behind about 1 ns of slew at SS, found by flat timing).
+  The kit-update ECO's closing stage gives each slice input over 300 ps at SS
+  with under 250 ps of setup slack in the top's view a repeater of its own
+  (20 inputs). The other slice inputs keep their edges (459 over 300 ps at SS
+  after the ECO, each with at least 250 ps of setup slack in the top's view);
+  flat timing meets them. A chip that drives a slice
+  of its own should keep its input edges near the slice's own and time the
+  slice flat.
 
 The ``eco`` views folder holds the views of both levels after the ECO.

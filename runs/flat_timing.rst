@@ -389,3 +389,39 @@ stage (``build/signoff/top_eco``) with all eight copies of the slice's ECO
 
 The paths and their cause are in ``runs/top_kit_eco.rst``. The typical
 corner was not run.
+
+After the kit update: closing stage and swap round
+==================================================
+
+The kit-update ECO got two more stages for these misses
+(``runs/top_kit_eco.rst``): a closing stage that gives 20 slice inputs with
+slow edges a repeater of their own and moves the gather's four load-enable
+buffers to their loads, and a swap round that judges the core inputs'
+budgets from the flat run's later reference. ``make flat-timing-eco`` with
+the slice's kit-update ECO (``build/signoff/slice_eco_release``):
+
+.. code-block:: text
+
+   closing stage (build/signoff/top_eco_close, build/flat_eco_close)
+   SS     func       -2.2         -2.8         2       1.4          0.0         0  violated
+   SS     shift     397.9          0.0         0       1.4          0.0         0  met
+   FF     func      175.6          0.0         0       5.2          0.0         0  met
+   FF     shift     688.8          0.0         0       5.2          0.0         0  met
+
+   swap round (build/signoff/top_eco_flat, build/flat_eco_flat)
+   SS     func        7.0          0.0         0       1.4          0.0         0  met
+   SS     shift     397.9          0.0         0       1.4          0.0         0  met
+   FF     func      175.6          0.0         0       5.2          0.0         0  met
+   FF     shift     688.8          0.0         0       5.2          0.0         0  met
+
+So after the kit update flat timing passes at SS and FF in both modes
+(worst setup +7.0 ps at SS in ``func``, on ``cap_in[46]``; worst hold
++1.4 ps at SS). The typical corner was not run.
+
+The frozen top's miss has the same two causes. Its ``env_ready`` paths run
+through the same load-enable buffers, which stand 47 um below their driver
+and loads in the frozen top as well (``u_gather/place7678`` at 383.0,
+330.8 um since ``3_place.odb``, its loads at y = 376 to 381 um), and the flat
+run counts the input budget from a later reference. The frozen top is not
+changed again here, since it is the start of the kit-update ECO and its
+sign-off stands; its flat miss (-41.1 ps) stays open.

@@ -443,3 +443,49 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``top_kit_eco.rst``
+   * - top, kit-update ECO, closing stage among held nets
+     - 6bbd0b0
+     - top
+     - GDS; whole sign-off on the updated kit (``top_eco_close``), SIGNOFF PASS
+     - +12.6
+     - 0
+     - +1.3 (TT)
+     - -
+     - sign-off routing 0 markers (held route, six attempts)
+     - -
+     - ``top_kit_eco.rst``
+   * - flat timing after the closing stage
+     - 6bbd0b0
+     - top and slices
+     - flat sta at SS and FF, func and shift, updated rules
+     - -2.2
+     - -3
+     - +1.4 (SS func)
+     - -
+     - -
+     - -
+     - ``top_kit_eco.rst``, ``flat_timing.rst``
+   * - top, kit-update ECO, swap round for flat timing
+     - 6bbd0b0
+     - top
+     - GDS; whole sign-off on the updated kit with ``--release``
+       (``top_eco_release``), SIGNOFF PASS; the first whole run
+       (``top_eco_flat``) failed its fault on a full disk
+     - +12.6
+     - 0
+     - +1.3 (TT)
+     - -
+     - sign-off routing 0 markers (swaps only)
+     - -
+     - ``top_kit_eco.rst``
+   * - flat timing after the swap round
+     - 6bbd0b0
+     - top and slices
+     - flat sta at SS and FF, func and shift, updated rules, all met
+     - +7.0
+     - 0
+     - +1.4 (SS func)
+     - -
+     - -
+     - -
+     - ``top_kit_eco.rst``, ``flat_timing.rst``

@@ -687,6 +687,16 @@ stages counts in both, so the resized rows add up to more than sign-off's
      - 0 (the setup path's net took a slew repeater)
      - 22 added
      - 14 added
+   * - ``kit_eco_close`` (held route)
+     - 0
+     - 20 added at slice inputs, 4 moved (flat timing)
+     - 0
+     - 3 added
+   * - ``kit_eco_flat`` (swaps)
+     - 0
+     - 12 resized (flat timing)
+     - 0
+     - 0
 
 The run started before the pending row was written. With the row, ``--only
 electrical`` (``build/signoff/top_eco_pending``) reads the check as open
@@ -718,18 +728,239 @@ two through the slice's timing view; the second route of every net made
 those nets longer, and the view's setup arcs at those pins are shorter than
 the flat path through the slice's hold buffers.
 
+The cause given above for the paths into the slices is corrected below: the
+slice's view gives each input one setup value whatever its slew, and those
+pins saw 900 ps to 1.2 ns of slew.
+
+Closing stage (variant ``kit_eco_close``)
+-----------------------------------------
+
+What the last fix stage left, read on its database with sign-off's
+extraction (``build/signoff/top_eco/parasitics/SS.spef``) before any change:
+
+* The two slew pins. ``u_capture_east/q[13]/D`` hangs on 32.7 fF behind the
+  last stage's repeater ``eco_fix_slew_416110`` at x = 390 um; the load is at
+  x = 569 um, so the repeater stood at one end of a 180 um wire. The stage
+  takes only the ends of a route's shapes as places for a repeater, and the
+  net's first shape ran the whole way. ``u_gather_north/_796_/A1`` hangs on
+  39.1 fF, 133 um from slice 6's ``out_data[10]`` pin.
+* The six flat misses from the top into a slice. Each runs into a slice pin
+  with a very slow edge: 1,015.9 ps at slice 3's ``coef_data[10]`` (its
+  ``place8205`` drives 77.2 fF from the channel between slices 1 and 2,
+  along the 10 um strip under slices 2 and 3), 931.6 ps at slice 3's
+  ``coef_word[1]``, 942.3 and 1,156.8 ps at slice 3's ``coef_data[6]`` and
+  ``coef_data[15]``, 922.8 ps at slice 0's ``coef_data[10]`` and 492.3 ps at
+  slice 0's ``rst_n``. The slice's Liberty view gives each input one setup
+  value whatever its slew (``setup_rising`` is a scalar, -168.7 ps rise at
+  ``coef_data[10]``), so the top's sign-off read +123.3 ps there, while the
+  flat path spends 494.3 ps from ``place8205`` to the output of the slice's
+  first hold buffer, 168 ps of it in that buffer. Of the slice inputs, 501
+  stand over 300 ps at SS and 138 over 600 ps; 20 of them have under 250 ps
+  of setup slack in the top's view, the six flat misses among them.
+* The 65 flat misses from ``env_ready``. The top's own timing met them by
+  2.7 ps; the flat run counts the input budget from a mean register arrival
+  46.7 ps later (932.5 against 885.8 ps at SS). Their path runs through the gather's load-enable
+  buffers ``place7678`` (23 loads), ``place7675`` (three copies), ``place7676``
+  and ``place7677``, which stand at y = 331 to 345 um while the OR gate that
+  drives them and all their loads stand at y = 376 to 381 um, so each of
+  those signals runs some 47 um down and back: 188 ps of slew at
+  ``place7678``'s loads, 97 ps through a ``NAND2x1`` with 0.6 fF on its output.
+  They stood there since the frozen top's placement (``3_place.odb``), and
+  no stage moved them.
+
+The stage is the fix stage with three additions (``flow/pcu_top/eco_fix.tcl``),
+each off unless a level sets it:
+
+* ``ECO_BLOCK_SLEW``, ``ECO_BLOCK_GUARD``, ``ECO_BLOCK_CELL``: a slice input
+  over the slew at SS with setup slack under the guard gets a repeater of
+  its own. The stage uses 300 ps and 250 ps, since flat timing found up to
+  185 ps behind a 1 ns edge that the view does not see.
+* ``ECO_MOVE_DETOUR``, ``ECO_MOVE_NEAR``, ``ECO_MOVE_GUARD``: a buffer whose
+  driver lies within 20 um of its loads' centre while it stands more than
+  30 um from it, on a path within 40 ps of setup at SS, goes to that centre.
+  On this database that names exactly the four load-enable buffers; the
+  repeaters in the channels that run round a slice have their drivers far
+  from their loads.
+* ``ECO_ROUTE_SAMPLE``: a repeater may stand at points 1 um apart along each
+  wire of the route, not only at the ends of its shapes.
+
+It runs on the last fix stage's database and extraction, with the slew
+target of 315 ps, hold at SS and FF, the re-check of markers at 2 um and ten
+attempts, as that stage.
+
+``make top-kit-eco-close`` (``TOP_WORK=build/pcu_top_v5
+TOP_KIT_ECO_THREADS=8``, with ``-o`` on every earlier stage) planned 3 slew
+repeaters (the two pins and ``net8482`` into slices 4 and 5), 20 repeaters
+at slice inputs and 4 moves, 50 nets to route. The stage's own report
+(extraction for unchanged nets, placement estimates for the others):
+
+.. code-block:: text
+
+                                          before      after
+   setup worst slack at slow (ps)            2.7       12.3
+   hold worst slack at slow fast (ps)        3.5        3.5
+   repeaters for slew 3, repeaters for setup 0, hold cells 0, hold endpoints left for setup 0
+   repeaters at slice inputs 20, buffers moved to their loads 4
+   nets routed 50
+   route attempts: 6
+
+The moved buffers were legalized within 2.4 um of their loads' centres
+(``place7678`` now at 383.5, 381.2 um). Among held nets, the first attempt
+left one router violation; the fresh checks then found 11 markers on routed
+nets (5 of them not found again by a check centred on them) and named 14
+nets, then one marker three times, each time between one of the new slice 3
+nets and a neighbour at slice 3's pins (x = 621 to 635 um, M3), and none at
+the sixth attempt. Three earlier runs of the stage were stopped. The first
+placed each repeater at an end of its net's first shape (the capture-bus
+repeater at 412.8 um, 22 um from its driver; the slice 3 repeaters at
+slice 2's pins), which led to the sampled points. The second, with sampled
+points, was stopped in its sixth check, since its third to fifth checks had
+each named two nets at slice 3's pins and the repeat looked exact; the
+markers had in fact named another pair each time, and this run, which
+repeats it attempt for attempt, came out clean at that check. The third
+sent every net within 1 um of each marker to the next attempt from the
+first check on, and went from 11 markers on 51 nets to 82 markers on 474
+nets before it was stopped. The option stays, at 0.3 um and only for an
+attempt whose markers name the very nets that it routed
+(``CHECK_PREVIOUS``), where the next attempt would repeat it exactly; in
+this run it did not act.
+
+On the flow's extraction of the result: no pin over the slew or
+capacitance limit, setup +12.3 ps at SS, hold +1.4 ps at SS and +5.2 ps at
+FF. ``make top-kit-eco-count``: no banned instance. ``make targets-top
+TARGETS_OUT=build/targets_close``: SLVT 16.2% (1,816 of 11,231), all
+targets met.
+
+Flat timing on the closing stage (``make flat-timing-eco
+FLAT_ECO_TOP_DIR=build/signoff/top_eco_close
+FLAT_ECO_SLICE_DIR=build/signoff/slice_eco_release
+FLAT_ECO_OUT=build/flat_eco_close FLAT_THREADS=3``) took SS ``func`` setup
+from -62.3 ps on 73 endpoints to -2.2 ps on two, both capture-bus inputs:
+
+.. code-block:: text
+
+   SS     func       -2.2         -2.8         2       1.4          0.0         0  violated
+   SS     shift     397.9          0.0         0       1.4          0.0         0  met
+   FF     func      175.6          0.0         0       5.2          0.0         0  met
+   FF     shift     688.8          0.0         0       5.2          0.0         0  met
+
+Every path into a slice and every ``env_ready`` path met. ``cap_in[99]``
+(-2.2 ps) and ``cap_in[10]`` (-0.6 ps) run from the port through a hold
+cell (``BUFx2``, RVT) and three ``BUFx4f`` bus repeaters (LVT) into the west
+capture stage; the top's own timing meets them by 45.0 and 46.6 ps, and
+their hold at FF has 45.4 and 43.9 ps. The flat run counts their budget
+from 932.4 ps at SS, the top's constraints from 885.1 ps.
+
+Swap round for flat timing (variant ``kit_eco_flat``)
+-----------------------------------------------------
+
+``make top-kit-eco-flat`` runs the Vt swaps of ``flow/common/eco_swap.tcl``
+on the closing stage with the functional core inputs' budgets 48 ps tighter
+in that session alone (``flow/pcu_top/flat_inputs.tcl``,
+``TOP_KIT_FLAT_INPUT_SHIFT``): the 47.3 ps between the two references,
+rounded up. It swapped 12 cells to SLVT, the hold cell and the three bus
+repeaters of each of ``cap_in[99]``, ``cap_in[10]`` and ``cap_in[37]``
+(1.8 ps in the flat run), and no cell for hold:
+
+.. code-block:: text
+
+                                          before      after
+   setup worst slack at slow (ps)           12.3        6.2
+   hold worst slack at fast (ps)             5.2        5.2
+   cells swapped 12, nothing added, removed or routed again
+
+(The "after" setup figure is read with the tighter budgets.)
+
+Sign-off of the closing stage and the swap round
+------------------------------------------------
+
+The closing stage, ``signoff run -j 8 signoff/pcu_top_eco.toml -D
+frozen=build/pcu_top_v5 -D work=build/pcu_top_kit_eco --record --out
+build/signoff/top_eco_close`` (variant ``kit_eco_close``, before the swap
+round existed), about 45 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2624 s
+   PASS  faults       1 of 1 items passed
+   SIGNOFF PASS pcu_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The swap round's first whole run (``-D variant=kit_eco_flat --record --out
+build/signoff/top_eco_flat``, beside the closing stage's run) passed 30
+checks and failed ``faults``: the disk had filled (889 MB left), and the
+fault's build, which plants a banned flop in a copy of the database, could
+not write it (``close for .../kit_eco_flat/6_final.odb failed:
+basic_ios::clear: iostream error``). Five old sign-off folders of the frozen
+top were deleted (25 GB free), and ``--only faults --out
+build/signoff/top_eco_flat_faults`` passed. Its ``--record`` had written
+the figures to ``runs/signoff.csv``. The swap round was then judged whole
+with the release bars, which compare the figures with that record
+(sign-off refuses ``--record`` beside ``--release``), ``signoff run -j 8
+signoff/pcu_top_eco.toml -D frozen=build/pcu_top_v5 -D
+work=build/pcu_top_kit_eco --release --out build/signoff/top_eco_release``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2784 s
+   PASS  faults       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS pcu_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Its figures: setup +12.6 ps at SS (the output ``cap_out[18]``; +33.6 ps
+between registers, into ``u_gather/env_data[15]``), hold +1.4, +1.3 and
++5.2 ps at SS, TT and FF in both modes, no pin over the slew, capacitance or
+fanout limits; drop 1.61% on VDD and 1.50% on VSS; port registers within
+30.4 ps of a mean of 833 ps at SS; clock slew 24.7 ps at TT; 485.8 mW (an
+estimate, on the SRAMs' typical-only models). Against the frozen top
+(``[frozen]``): 237 cells added, 128 resized, 4 moved, none removed, 9,004
+nets rerouted; logic, ports, pins, pin order, outline and clock tree
+unchanged. ``make top-kit-eco-count``: no banned instance at either level.
+``make targets-top TARGETS_OUT=build/targets_eco``: SLVT 16.3% of the top's
+cells (1,828 of 11,231), all targets met. The views after the kit update
+(``make views-eco-pcu_top``) were written again from it (insertion 824.5,
+634.8 and 530.2 ps at SS, TT and FF in ``pcu_top_*.insertion``).
+
+Flat timing of the swap round (``make flat-timing-eco
+FLAT_ECO_TOP_DIR=build/signoff/top_eco_flat
+FLAT_ECO_SLICE_DIR=build/signoff/slice_eco_release
+FLAT_ECO_OUT=build/flat_eco_flat FLAT_THREADS=3``) passes:
+
+.. code-block:: text
+
+   corner mode  setup WNS    setup TNS violating  hold WNS     hold TNS violating  result
+   SS     func        7.0          0.0         0       1.4          0.0         0  met
+   SS     shift     397.9          0.0         0       1.4          0.0         0  met
+   FF     func      175.6          0.0         0       5.2          0.0         0  met
+   FF     shift     688.8          0.0         0       5.2          0.0         0  met
+   FLAT-TIMING PASS
+
+The worst setup path at SS is now ``cap_in[46]`` into the west capture
+stage (+7.0 ps); ``cap_in[99]``, ``cap_in[10]`` and ``cap_in[37]`` are off
+the list. The typical corner was not run.
+
 Open and unchecked
 ==================
 
-* The top's kit-update ECO is not signed off: two slew pins (370.8 and
-  324.6 ps at SS against 320) stand as a pending row, with the whole run's
-  verdict in ``runs/signoff.csv`` and the README.
-* Flat timing on the updated kit misses setup at SS in ``func`` by 62.3 ps
-  (73 endpoints, -1,457.5 ps in all), see above; hold is met at SS and FF
-  (+3.5, +5.6 ps) and FF and ``shift`` setup are met.
-* Whether ``make`` rebuilds the last fix stage's exact database from the
-  start is not shown (see the held route above). The stages before it ran
-  under make.
+* Whether ``make`` rebuilds the sixth stage's (``kit_eco_final``) exact
+  database from the start is not shown (see the held route above). The
+  stages before it, and the closing stage and the swap round after it, ran
+  whole under make.
+* 459 slice inputs keep more than 300 ps of slew at SS after the swap round
+  (113 over 600 ps, worst 960.8 ps; 501 and 138 before the closing stage),
+  all with at least 250 ps of setup slack in the top's view, which cannot
+  judge them (scalar setup values); flat timing meets them.
 * The first rows of this record (the held route's top, ``top_eco_v6``) no
   longer describe the frozen top that signs off.
 * ``-D frozen=build/pcu_top_v5`` names the frozen top for a run. Without it

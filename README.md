@@ -23,21 +23,27 @@ the south centre. Supply wiring is hidden in both pictures.
 
 ![routed line slice](doc/images/pcu_slice_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0` (its message begins "Release 1.0"). It hands over both levels
-at frozen sign-off and after the kit update (`make views`), with these
-verdicts of `signoff run`:
+Release 1.1 is the commit tagged `v1.1` (its message begins "Release 1.1").
+It hands over both levels at frozen sign-off and after the kit update
+(`make views`), with these verdicts of `signoff run`:
 
 | level | at freeze | after the kit update |
 |---|---|---|
 | `pcu_slice` | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
-| `pcu_top` | SIGNOFF PASS, also with `--release` | **not signed off**: two pins over the slew limit at SS, a pending row |
+| `pcu_top` | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` (32 checks with the record, `build/signoff/top_eco_release`) |
 
-Flat timing across both levels misses setup at SS in `func` in both states
-(-41.1 and -62.3 ps). So both levels sign off at freeze, **the design is not
-signed off after the kit update**, and flat timing is open in both states;
-each miss is listed below with its best figure and cause.
+Flat timing across both levels passes at SS and FF in both modes after the
+kit update (worst setup +7.0 ps, worst hold +1.4 ps) and misses setup at SS
+in `func` at freeze (-41.1 ps, paths from `env_ready`). So both levels are
+signed off in both states; flat timing is met after the kit update and open
+at freeze, listed below with its cause.
+
+Release 1.0 (tag `v1.0`) handed over the same frozen state, and a top after
+the kit update that was not signed off (two pins over the slew limit at SS)
+and missed flat timing by 62.3 ps. Release 1.1 adds two stages to the top's
+kit-update ECO that close both (`runs/top_kit_eco.rst`).
 
 ## Targets and results
 
@@ -47,15 +53,13 @@ Both levels are signed off at freeze: `signoff run` judged the line slice's
 routed and ECO'd layout whole (SIGNOFF PASS, 28 checks) and the top's fifth
 route after its routing ECO, swap ECO and fix stage whole (SIGNOFF PASS,
 29 checks, `build/signoff/top_v7`, recorded in `runs/signoff.csv`). On the
-updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks).
-**The top's kit-update ECO is not signed off**: its whole sign-off on the
-updated kit (`build/signoff/top_eco`, SIGNOFF FAIL, 30 checks passed) passes
-every check but the electrical one, where two pins stand over the 320 ps
-slew limit at SS (370.8 and 324.6 ps); they are now a pending row in
-`signoff/pending`, which makes that check open. So **the design is not signed off after
-the kit update**. Flat timing across both levels misses setup at SS in
-`func`: by 41.1 ps at freeze (paths from `env_ready`) and by 62.3 ps after
-the kit update (paths from the top into slices 3 and 0, and `env_ready`).
+updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks),
+and so does the top's after its closing stage and swap round (SIGNOFF PASS
+with `--release`, 32 checks with the record, `build/signoff/top_eco_release`; its figures are
+recorded in `runs/signoff.csv` by the first whole run on the same database,
+`build/signoff/top_eco_flat`).
+Flat timing across both levels passes after the kit update and misses setup
+at SS in `func` at freeze, by 41.1 ps (paths from `env_ready`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,14 +73,14 @@ the kit update (paths from the top into slices 3 and 0, and `env_ready`).
 | slice final utilization | none stated | 56.7% | `make targets` |
 | slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
 | static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level (top: `top_v7`) |
-| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.4% of its own cells (1,799 of 10,994) | `make targets` on the fix stage's top |
+| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.4% of its own cells (1,799 of 10,994); after the kit update 16.3% (1,828 of 11,231) | `make targets` on the fix stage's top; `make targets-top` on the kit ECO's swap round (`build/targets_eco`) |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
 | top setup and hold, slices by their views | 0 or better | func: setup +6.9 ps at SS, hold +2.3 ps at FF; shift: setup +410.4 ps, hold +2.3 ps | top sign-off after the routing ECO, swap ECO and fix stage (`build/signoff/top_v7`), `runs/top_eco_route.rst` |
 | top clocks | port registers within 50 ps, clock slew 60 ps at TT | 13.9, 10.1 and 16.3 ps at SS, TT and FF; clock slew 26.0 ps; insertion 817.8 ps | top sign-off (`top_v7`) |
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
-| flat setup and hold, both netlists | 0 or better | at freeze: SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes. After the kit update: SS `func` setup -62.3 ps (73 endpoints, miss); hold +3.5 ps at SS and +5.6 ps at FF; SS `shift` +397.6 ps, FF met | `make flat-timing` on the top's sign-off (`top_v7`) and the slice's, `runs/flat_timing.rst`; `make flat-timing-eco` on `top_eco` and `slice_eco_release`, `runs/top_kit_eco.rst` |
-| top on the updated kit | 0 or better, no banned cell | setup +2.5 ps at SS, hold +3.5, +3.0 and +5.6 ps at SS, TT and FF (both modes); 2 slew pins over at SS, worst 370.8 ps (miss, pending); 0 banned instances after 29 SLVT flops went to LVT; SLVT 16.2% (1,816 of 11,208); drop 1.61%, port registers within 30.1 ps, insertion 833.7 ps, clock slew 24.7 ps, 485.8 mW (estimate); against the frozen top 214 cells added, 116 resized, 8,981 nets rerouted; every other check passes | whole sign-off of the kit ECO's last fix stage (`build/signoff/top_eco`, recorded in `runs/signoff.csv`), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_kit_eco.rst` |
+| flat setup and hold, both netlists | 0 or better | after the kit update: met, setup +7.0 ps at SS (`func`, `cap_in[46]`) and +175.6 ps at FF, hold +1.4 ps at SS and +5.2 ps at FF, `shift` setup +397.9 and +688.8 ps. At freeze: SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing-eco` on `top_eco_flat` and `slice_eco_release` (`build/flat_eco_flat`); `make flat-timing` on the top's sign-off (`top_v7`) and the slice's; `runs/flat_timing.rst` |
+| top on the updated kit | 0 or better, no banned cell | setup +12.6 ps at SS (output `cap_out[18]`; +33.6 ps between registers), hold +1.4, +1.3 and +5.2 ps at SS, TT and FF (both modes); 0 pins over the slew limit; 0 banned instances after 29 SLVT flops went to LVT; SLVT 16.3% (1,828 of 11,231); drop 1.61%, port registers within 30.4 ps, insertion 833 ps at SS, clock slew 24.7 ps, 485.8 mW (estimate); against the frozen top 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted; every check passes | whole sign-off of the kit ECO's swap round with `--release` (`build/signoff/top_eco_release`; recorded in `runs/signoff.csv` by `top_eco_flat`), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -88,9 +92,11 @@ fix stage (flow of commit 12573a0, `build/signoff/top_v7`, recorded in
 `runs/signoff.csv`), and the benches, coverage and mutants from commit 0d79e96
 onward. The flat timing figures at freeze are from that top with the
 signed-off slice. The top's figures on the updated kit come from the whole
-sign-off of its kit ECO's last fix stage (flow of commit 2bf62ec,
-`build/signoff/top_eco`, recorded in `runs/signoff.csv`), and the flat ones
-after the kit update from that run with the slice's kit-update ECO. Every
+sign-off of its kit ECO's swap round with `--release` (`kit_eco_flat`,
+flow of commit 6bbd0b0, `build/signoff/top_eco_release`; recorded in
+`runs/signoff.csv` by the first whole run on the same database), and the flat ones after the kit update from the same
+database's first whole run (`build/signoff/top_eco_flat`) with the slice's
+kit-update ECO. Every
 sign-off figure here comes from runs on the build folder of this machine;
 `make signoff` has not been run whole from a clean checkout.
 
@@ -101,9 +107,10 @@ table (`doc/design_review.rst`), the bit-exact reference model, the RTL of both
 levels, the two self-checking benches with coverage and mutants, the
 constraints of both modes, both levels from RTL to GDS with scan chains, clock
 trees, detailed routing and fill, the kit update (`eco/`,
-`doc/kit_update.rst`) and the ECO of both levels on it (the top's with its
-misses, below), the hand-off views of both states (`make views`), flat
-timing runs across the hierarchy in both states, and the
+`doc/kit_update.rst`) and the ECO of both levels on it, both signed off on
+the updated kit, the hand-off views of both states (`make views`), flat
+timing across the hierarchy after the kit update (met in both modes at SS
+and FF), and the
 project's own checks: four-state reset and scan shift on the RTL and on both
 levels' routed netlists, the floorplan and scan targets, utilization, SLVT
 share and outline (`make targets`), the cell count by kind (`make
@@ -136,45 +143,54 @@ The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
+The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) signs
+off on the updated kit (SIGNOFF PASS, also with `--release`). It took eight stages: Vt
+swaps (29 banned SLVT flops to LVT, 0 banned left); a fix stage whose held
+route failed six attempts, so it routes every net again; a swap round; a
+second fix stage with margins (55 repeaters, 102 hold cells) and another
+route of every net; a swap round; a last fix stage among held nets (14
+repeaters, 22 hold cells); a closing stage among held nets (3 slew
+repeaters, 20 repeaters at slice inputs with slow edges and little slack,
+4 load-enable buffers moved to their loads, routed clean in six attempts);
+and a swap round that judges the core inputs as flat timing does (12 SLVT
+swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted, logic, ports, pins, pin order, outline and clock tree unchanged.
+
 Open:
-- The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) is not
-  signed off: two pins over the slew limit at SS (`u_capture_east/q[13]/D`
-  370.8 ps behind the last fix stage's own repeater, and
-  `u_gather_north/_796_/A1` 324.6 ps, driven straight by slice 6), a pending
-  row. It took six stages: Vt swaps (29 banned SLVT flops to LVT, 0 banned
-  left); a fix stage whose held route failed six attempts, so it routes every
-  net again; a swap round; a second fix stage with margins (55 repeaters,
-  102 hold cells) and another route of every net, since held routes of 82
-  new nets failed three attempts and a plain route swept the die at 40
-  minutes a pass; a swap round; and a last fix stage among held nets (14
-  repeaters, 22 hold cells), whose last attempts left only markers that a
-  check centred on them does not find again and sign-off's routing check
-  does not count. Setup (+2.5 ps at SS) and hold (+3.0 ps at TT, worst) pass
-  on the updated kit, as do routing, drop, LVS and the banned-cell fault.
-  That `make` rebuilds the last fix stage's exact database from the start is
-  not shown: its attempts 7 to 9 were run with the stage's commands by hand,
-  and the re-check of markers was added after them.
-- Flat timing misses setup at SS in `func`. At freeze (`build/flat_v7`) by
+- That `make` rebuilds the kit ECO's sixth stage (`kit_eco_final`) exactly
+  from the start is not shown: its attempts 7 to 9 were run with the
+  stage's commands by hand, and the re-check of markers was added after
+  them. The two stages after it ran whole under make.
+- Flat timing at freeze misses setup at SS in `func` (`build/flat_v7`) by
   41.1 ps on 54 endpoints, all from `env_ready` into `u_gather`: the top's
   own sign-off meets them (+6.9 ps worst), since it counts the 500 ps input
   budget from the mean register arrival of the top alone (817.8 ps at SS),
   where the flat run takes the mean over the slices' registers as well
-  (917.6 ps). After the kit update (`build/flat_eco`) by 62.3 ps on 73
-  endpoints: the top's nets into slice 3's `coef_data_q[10]` and slice 0's
-  `rst_q_n` came out longer in the second route of every net, and the
-  slice's timing view, which the top's sign-off reads, has shorter setup
-  arcs at those pins than the flat paths through the slice's hold buffers.
+  (917.6 ps); and their path runs through the gather's load-enable buffers,
+  which stand 47 um from their driver and loads since placement. The
+  kit-update ECO's last two stages mend both after the kit update; the
+  frozen top, which is the start of that ECO and signs off, was not changed
+  again.
+- Slice inputs with slow edges: the slice's Liberty views give each input
+  one setup value whatever its slew, so the top's sign-off does not see what
+  a slow edge costs inside the slice. After the kit update 501 slice inputs
+  stood over 300 ps at SS (138 over 600 ps); the closing stage gave a
+  repeater to the 20 with under 250 ps of slack in the top's view, which
+  left 459 over 300 ps (113 over 600 ps), and flat timing meets them. The frozen top has such edges too, and its flat
+  timing does not miss on them.
 - `signoff run --release`: the frozen slice, the frozen top and the slice's
   kit-update ECO pass it (`build/signoff/slice_release`, SIGNOFF PASS, 29
   checks; `build/signoff/top_v7_release`, SIGNOFF PASS, 30 checks, on the
   same database and configuration as `top_v7`;
   `build/signoff/slice_eco_release`, SIGNOFF PASS, 31 checks). The top's
-  kit-update ECO cannot, with its pending row.
-- CI: the release, as committed before these CI lines were written into
+  kit-update ECO passes it too (`build/signoff/top_eco_release`, SIGNOFF
+  PASS, 32 checks; sign-off refuses `--record` beside `--release`, so the
+  record comes from the run before it, `build/signoff/top_eco_flat`).
+- CI: release 1.0, as committed before these CI lines were written into
   the README, passed on a clean clone with an empty HOME in 715 s with
   nothing else running (load
   average 2.2 at its end; critical path: slice placement 274 s, top
-  placement 257 s, top checks 163 s). Earlier runs took 1,257 s (3c3f8c6)
+  placement 257 s, top checks 163 s). Release 1.1's code (a0a8faa) passed
+  in 1,069 s beside an eight-thread sign-off run. Earlier runs took 1,257 s (3c3f8c6)
   and 1,221 s (3455711), before the top's check sessions and the slice's
   timing views went side by side, and 1,508 s (c9e5f85) beside an
   eight-thread route. Since the same steps took up to 2.3 times as long with
@@ -193,7 +209,7 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions and the slice's three timing views side by side (715 s for the release with nothing else running; 1,508 s for commit c9e5f85 with an eight-thread route sharing the machine; both on a clean clone with an empty HOME) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions and the slice's three timing views side by side (715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
@@ -204,7 +220,7 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 | `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS |
 | `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS (the variant that signs off) |
 | `make slice-kit-eco`, `make signoff-slice-eco` | the slice's ECO on the updated kit, and its sign-off (`signoff/pcu_slice_eco.toml`) |
-| `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit in six stages (swaps, `kit_eco`; a fix stage with a route of every net, `kit_eco_fix`; swaps, `kit_eco_swap`; a fix stage with margins and a route of every net, `kit_eco_refix`; swaps, `kit_eco_trim`; a last fix stage among held nets, `kit_eco_final`, the variant that its sign-off reads), and its sign-off (`signoff/pcu_top_eco.toml`) |
+| `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit in eight stages (swaps, `kit_eco`; a fix stage with a route of every net, `kit_eco_fix`; swaps, `kit_eco_swap`; a fix stage with margins and a route of every net, `kit_eco_refix`; swaps, `kit_eco_trim`; a fix stage among held nets, `kit_eco_final`; a closing stage among held nets, `kit_eco_close`; swaps for flat timing, `kit_eco_flat`, the variant that its sign-off reads), and its sign-off (`signoff/pcu_top_eco.toml`) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
 | `make early` | `signoff run --early` on both placed levels |
 | `make targets`, `make flat-timing`, `make flat-timing-eco` | the project's target scripts, flat timing at freeze and flat timing of the kit-update ECOs on the updated kit (each with a `-test` target that must fail on a bad input) |
@@ -221,7 +237,7 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 | `constraints/` | SDC of each level, modes `func`, `shift` and the flow's own |
 | `flow/` | ORFS configuration and Tcl hooks of each level, shared scripts in `flow/common/` |
 | `scripts/`, `tests/` | the project's own checks and their cases |
-| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of each level, the locked limits and the pending list (empty now, so the file is absent) |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
