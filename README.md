@@ -189,8 +189,10 @@ Open:
   the README, passed on a clean clone with an empty HOME in 715 s with
   nothing else running (load
   average 2.2 at its end; critical path: slice placement 274 s, top
-  placement 257 s, top checks 163 s). Release 1.1's code (a0a8faa) passed
-  in 1,069 s beside an eight-thread sign-off run. Earlier runs took 1,257 s (3c3f8c6)
+  placement 257 s, top checks 163 s). Release 1.1 (4cef0b4), as committed
+  before this line, passed in the same way in 1,018 s (load average 1.9 at
+  its end), and its code (a0a8faa) in 1,069 s beside an eight-thread
+  sign-off run. Earlier runs took 1,257 s (3c3f8c6)
   and 1,221 s (3455711), before the top's check sessions and the slice's
   timing views went side by side, and 1,508 s (c9e5f85) beside an
   eight-thread route. Since the same steps took up to 2.3 times as long with
@@ -209,7 +211,7 @@ KLayout. `build/` holds every run; it may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions and the slice's three timing views side by side (715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions and the slice's three timing views side by side (1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
