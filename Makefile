@@ -7,6 +7,19 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Content stamps. A stage names each committed file that it reads by the
+# file's stamp, build/stamps/FILE.sha256, which is rewritten only when the
+# file's content changes. A fresh checkout gives every file a new date, so
+# with the build folder kept, make redoes only the stages whose inputs'
+# content changed. Settings files (eco/eco.mk) do the same for make's own
+# variables, with the checkout's path left out.
+STAMPS = build/stamps
+src = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 # The slice's RTL, as its design description lists it
 SLICE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pcu_slice.json'))['files']))")
 
@@ -29,7 +42,7 @@ SLICE_VIEW_DB ?= $(SLICE_FINAL_RESULTS)/6_final.odb
 SLICE_VIEW_SPEF ?= $(SLICE_FINAL_RESULTS)/6_final.spef
 VIEW_CORNERS = slow typical fast
 
-$(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_SLICE_VIEWS)/pcu_slice_slow.lib $(TOP_SLICE_VIEWS)/pcu_slice_typical.lib $(TOP_SLICE_VIEWS)/pcu_slice_fast.lib &: $(SLICE_VIEW_DB) $(SLICE_SDC) flow/common/write_views.tcl flow/common/write_abstract.tcl
+$(TOP_SLICE_VIEWS)/pcu_slice.lef $(TOP_SLICE_VIEWS)/pcu_slice_slow.lib $(TOP_SLICE_VIEWS)/pcu_slice_typical.lib $(TOP_SLICE_VIEWS)/pcu_slice_fast.lib &: $(SLICE_VIEW_DB) $(call src,$(SLICE_SDC)) $(call src,flow/common/write_views.tcl) $(call src,flow/common/write_abstract.tcl)
 	mkdir -p $(TOP_SLICE_VIEWS)
 	pids=""; for corner in $(VIEW_CORNERS); do \
 		VIEW_DESIGN=pcu_slice VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SPEF=$(SLICE_VIEW_SPEF) \
@@ -79,9 +92,9 @@ define handoff_views
 $(foreach suffix,odb gds v spef,$(abspath $(3))/6_final.$(suffix)):
 	@echo "views-$(1)-$(2): no database $$@, so the $(1) state of $(2) cannot be handed off"; exit 1
 
-$(call view_files,$(1),$(2)) &: $(foreach suffix,odb gds v spef,$(abspath $(3))/6_final.$(suffix)) $(5) \
+$(call view_files,$(1),$(2)) &: $(foreach suffix,odb gds v spef,$(abspath $(3))/6_final.$(suffix)) $(call src,$(5)) \
 		$(if $(7),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(7)/$(7)_$(corner).lib)) \
-		flow/common/write_views.tcl flow/common/write_abstract.tcl flow/common/clock_balance.tcl
+		$(call src,flow/common/write_views.tcl) $(call src,flow/common/write_abstract.tcl) $(call src,flow/common/clock_balance.tcl)
 	rm -rf $(HANDOFF)/$(1)/$(2)
 	mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF)/$(1)/logs
 	for corner in $(VIEW_CORNERS); do \

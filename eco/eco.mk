@@ -33,11 +33,13 @@ kit-update:
 		--ban $(foreach pattern,$(KIT_UPDATE_BANNED),'$(pattern)')
 
 # A settings file is rewritten only when its text changes, so that a stage
-# runs again when its settings do and not whenever this file is edited.
+# runs again when its settings do and not whenever this file is edited. Paths
+# inside the checkout are written relative to it, so that a checkout laid
+# elsewhere reads the same settings.
 # $(call settings,file,text)
 define settings
 @mkdir -p $(dir $(1))
-@printf '%s\n' $(2) | cmp -s - $(1) || printf '%s\n' $(2) > $(1)
+@printf '%s\n' $(subst $(CURDIR)/,,$(2)) | cmp -s - $(1) || printf '%s\n' $(subst $(CURDIR)/,,$(2)) > $(1)
 endef
 
 .PHONY: settings-force
@@ -46,7 +48,7 @@ settings-force:
 $(KIT_UPDATE_OUT)/kit_settings.txt: settings-force
 	$(call settings,$@,'$(KIT_UPDATE_KIT)' $(foreach pattern,$(KIT_UPDATE_BANNED),'$(pattern)'))
 
-$(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt: eco/kit_update.py flow/common/make_platform.sh $(KIT_UPDATE_OUT)/kit_settings.txt
+$(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt: $(call src,eco/kit_update.py) $(call src,flow/common/make_platform.sh) $(KIT_UPDATE_OUT)/kit_settings.txt
 	$(MAKE) --no-print-directory kit-update
 
 # Figures against the installed kit, and the don't-use lists of both levels
@@ -156,12 +158,12 @@ SLICE_KIT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(SLICE_KIT_ECO_WORK)/settings.txt: settings-force
 	$(call settings,$@,'$(SLICE_KIT_ECO_ORFS)')
 
-$(SLICE_KIT_ECO_OBJECTS)/vars.tcl: $(SLICE_CONFIG) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_WORK)/settings.txt
+$(SLICE_KIT_ECO_OBJECTS)/vars.tcl: $(call src,$(SLICE_CONFIG)) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_WORK)/settings.txt
 	$(SLICE_KIT_ECO_ORFS) vars
 
 # The frozen wires extracted with the updated rules
 $(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_OBJECTS)/vars.tcl \
-		eco/extract_spef.tcl
+		$(call src,eco/extract_spef.tcl)
 	mkdir -p $(SLICE_KIT_ECO_LOGS) $(SLICE_KIT_ECO_REPORTS)
 	EXTRACT_VARS=$(SLICE_KIT_ECO_OBJECTS)/vars.tcl EXTRACT_DB=$(SLICE_KIT_ECO_START) EXTRACT_SPEF=$@ \
 		$(SLICE_KIT_ECO_OPENROAD) eco/extract_spef.tcl > $(SLICE_KIT_ECO_LOGS)/5_extract_frozen.log 2>&1 \
@@ -173,7 +175,7 @@ $(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO
 # routing check names held nets beside the changed ones lists them and exits
 # with 3, and the next attempt routes them with the changed nets.
 $(SLICE_KIT_ECO_RESULTS)/5_route.odb: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_OBJECTS)/vars.tcl \
-		$(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef $(SLICE_SDC) eco/slice_kit_eco.tcl
+		$(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef $(call src,$(SLICE_SDC)) $(call src,eco/slice_kit_eco.tcl)
 	mkdir -p $(SLICE_KIT_ECO_LOGS) $(SLICE_KIT_ECO_REPORTS)
 	rm -f $(SLICE_KIT_ECO_REPORTS)/kit_eco_neighbours.txt $(SLICE_KIT_ECO_LOGS)/5_kit_eco*.log
 	for attempt in $$(seq $(SLICE_KIT_ECO_ROUTE_ATTEMPTS)); do \
@@ -231,7 +233,7 @@ slice-kit-eco: $(SLICE_KIT_ECO_RESULTS)/6_final.gds
 # Timing views of the ECO slice, a session for each corner
 $(SLICE_KIT_ECO_VIEWS)/pcu_slice.lef $(SLICE_KIT_ECO_VIEWS)/pcu_slice_slow.lib $(SLICE_KIT_ECO_VIEWS)/pcu_slice_typical.lib \
 		$(SLICE_KIT_ECO_VIEWS)/pcu_slice_fast.lib &: $(SLICE_KIT_ECO_RESULTS)/6_final.odb $(SLICE_KIT_ECO_RESULTS)/6_final.spef \
-		$(SLICE_SDC) flow/common/write_views.tcl flow/common/write_abstract.tcl
+		$(call src,$(SLICE_SDC)) $(call src,flow/common/write_views.tcl) $(call src,flow/common/write_abstract.tcl)
 	mkdir -p $(SLICE_KIT_ECO_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_DESIGN=pcu_slice VIEW_CORNER=$$corner VIEW_DB=$(SLICE_KIT_ECO_RESULTS)/6_final.odb \

@@ -67,12 +67,12 @@ TOP_KIT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_KIT_ECO_WORK)/settings.txt: settings-force
 	$(call settings,$@,'$(TOP_KIT_ECO_ORFS)')
 
-$(TOP_KIT_ECO_OBJECTS)/vars.tcl: $$(TOP_CONFIG) $$(TOP_KIT_ECO_PLATFORM) $$(TOP_KIT_ECO_SLICE_LIBS) $(TOP_KIT_ECO_WORK)/settings.txt
+$(TOP_KIT_ECO_OBJECTS)/vars.tcl: $$(call src,$$(TOP_CONFIG)) $$(TOP_KIT_ECO_PLATFORM) $$(TOP_KIT_ECO_SLICE_LIBS) $(TOP_KIT_ECO_WORK)/settings.txt
 	$(TOP_KIT_ECO_ORFS) vars
 
 # The frozen top's wires extracted with the updated rules
 $(TOP_KIT_ECO_REPORTS)/frozen_kit.spef: $$(TOP_KIT_ECO_START) $$(TOP_KIT_ECO_PLATFORM) $(TOP_KIT_ECO_OBJECTS)/vars.tcl \
-		eco/extract_spef.tcl
+		$(call src,eco/extract_spef.tcl)
 	mkdir -p $(TOP_KIT_ECO_LOGS) $(TOP_KIT_ECO_REPORTS)
 	EXTRACT_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl EXTRACT_DB=$(TOP_KIT_ECO_START) EXTRACT_SPEF=$@ \
 		$(TOP_KIT_ECO_OPENROAD) eco/extract_spef.tcl > $(TOP_KIT_ECO_LOGS)/5_extract_frozen.log 2>&1 \
@@ -88,7 +88,7 @@ TIMING_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl TIMING_DB=$(1) TIMING_SPEF=$(2) TIMI
 endef
 
 $(TOP_KIT_ECO_REPORTS)/timing_before_func.rpt $(TOP_KIT_ECO_REPORTS)/timing_before_shift.rpt &: \
-		$(TOP_KIT_ECO_REPORTS)/frozen_kit.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_ECO_REPORTS)/frozen_kit.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$(TOP_KIT_ECO_START),$<,func,timing_before_func)
 	$(call top_kit_eco_timing,$(TOP_KIT_ECO_START),$<,shift,timing_before_shift)
 
@@ -108,8 +108,8 @@ $(TOP_KIT_ECO_WORK)/eco_settings.txt: settings-force
 	$(call settings,$@,'$(TOP_KIT_ECO_START)' '$(TOP_KIT_ECO_SETTINGS)')
 
 $(TOP_KIT_ECO_RESULTS)/5_route.odb: $$(TOP_KIT_ECO_START) $$(TOP_KIT_ECO_PLATFORM) $(TOP_KIT_ECO_OBJECTS)/vars.tcl \
-		$(TOP_KIT_ECO_REPORTS)/frozen_kit.spef $$(TOP_SDC) eco/top_kit_eco.tcl eco/kit_eco_procs.tcl $(TOP_KIT_ECO_EDITS) \
-		flow/common/held_route.tcl $(TOP_KIT_ECO_WORK)/eco_settings.txt
+		$(TOP_KIT_ECO_REPORTS)/frozen_kit.spef $$(call src,$$(TOP_SDC)) $(call src,eco/top_kit_eco.tcl) $(call src,eco/kit_eco_procs.tcl) $(call src,$(TOP_KIT_ECO_EDITS)) \
+		$(call src,flow/common/held_route.tcl) $(TOP_KIT_ECO_WORK)/eco_settings.txt
 	mkdir -p $(TOP_KIT_ECO_LOGS) $(TOP_KIT_ECO_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$(TOP_KIT_ECO_START) \
 		ECO_SPEF=$(TOP_KIT_ECO_REPORTS)/frozen_kit.spef ECO_SDC=$(TOP_SDC) \
@@ -127,7 +127,7 @@ $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_RESULTS)/6_final.v $(TOP_KIT_EC
 	$(TOP_KIT_ECO_RESULTS)/6_final.gds ;
 
 $(TOP_KIT_ECO_REPORTS)/timing_after_func.rpt $(TOP_KIT_ECO_REPORTS)/timing_after_shift.rpt &: \
-		$(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_RESULTS)/6_final.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,func,timing_after_func)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,shift,timing_after_shift)
 
@@ -159,8 +159,8 @@ TOP_KIT_FIX_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
 # ones left 17, 7, 3, 8 and 5 markers on routed nets at the fresh checks
 TOP_KIT_FIX_ROUTE_ALL ?= 1
 
-$(TOP_KIT_FIX_RESULTS)/5_route.odb: $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_KIT_FIX_RESULTS)/5_route.odb: $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,$(TOP_KIT_FIX_RESULTS),$(TOP_KIT_FIX_REPORTS),$(TOP_KIT_FIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_FIX_ROUTE_ALL))
 
 $(TOP_KIT_FIX_RESULTS)/6_final.gds: $(TOP_KIT_FIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
@@ -170,7 +170,7 @@ $(TOP_KIT_FIX_RESULTS)/6_final.gds: $(TOP_KIT_FIX_RESULTS)/5_route.odb $$(TOP_KI
 $(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_FIX_RESULTS)/6_final.spef: $(TOP_KIT_FIX_RESULTS)/6_final.gds ;
 
 $(TOP_KIT_FIX_REPORTS)/timing_after_func.rpt $(TOP_KIT_FIX_REPORTS)/timing_after_shift.rpt &: \
-		$(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_FIX_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_FIX_RESULTS)/6_final.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,func,../$(TOP_KIT_FIX_VARIANT)/timing_after_func)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,shift,../$(TOP_KIT_FIX_VARIANT)/timing_after_shift)
 
@@ -186,8 +186,8 @@ TOP_KIT_SWAP_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_SWAP_
 TOP_KIT_SWAP_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_SWAP_VARIANT)
 TOP_KIT_SWAP_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_SWAP_VARIANT)
 
-$(TOP_KIT_SWAP_RESULTS)/5_route.odb: $(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/common/eco_swap.tcl flow/pcu_top/slew_swaps.tcl
+$(TOP_KIT_SWAP_RESULTS)/5_route.odb: $(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl)
 	@test $(TOP_KIT_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_SWAP_LOGS) $(TOP_KIT_SWAP_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -221,8 +221,8 @@ TOP_KIT_REFIX_ROUTE_PLAIN ?= 0
 
 $(TOP_KIT_REFIX_RESULTS)/5_route.odb: TOP_FIX_HOLD_MARGIN = $(TOP_KIT_REFIX_HOLD_MARGIN)
 $(TOP_KIT_REFIX_RESULTS)/5_route.odb: TOP_FIX_SLEW_TARGET = $(TOP_KIT_REFIX_SLEW_TARGET)
-$(TOP_KIT_REFIX_RESULTS)/5_route.odb: $(TOP_KIT_SWAP_RESULTS)/5_route.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_KIT_REFIX_RESULTS)/5_route.odb: $(TOP_KIT_SWAP_RESULTS)/5_route.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,$(TOP_KIT_REFIX_RESULTS),$(TOP_KIT_REFIX_REPORTS),$(TOP_KIT_REFIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_REFIX_ROUTE_ALL),$(TOP_KIT_REFIX_ROUTE_PLAIN))
 
 $(TOP_KIT_REFIX_RESULTS)/6_final.gds: $(TOP_KIT_REFIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
@@ -237,8 +237,8 @@ TOP_KIT_TRIM_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_TRIM_
 TOP_KIT_TRIM_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_TRIM_VARIANT)
 TOP_KIT_TRIM_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_TRIM_VARIANT)
 
-$(TOP_KIT_TRIM_RESULTS)/5_route.odb: $(TOP_KIT_REFIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/common/eco_swap.tcl flow/pcu_top/slew_swaps.tcl
+$(TOP_KIT_TRIM_RESULTS)/5_route.odb: $(TOP_KIT_REFIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl)
 	@test $(TOP_KIT_REFIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_REFIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_TRIM_LOGS) $(TOP_KIT_TRIM_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -277,8 +277,8 @@ $(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETU
 $(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_HOLD_CORNERS = slow fast
 $(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_CHECK_RECHECK = 2
 $(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_ATTEMPTS = 10
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: $(TOP_KIT_TRIM_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb: $(TOP_KIT_TRIM_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_KIT_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_TRIM_RESULTS)/6_final.spef,$(TOP_KIT_FINAL_RESULTS),$(TOP_KIT_FINAL_REPORTS),$(TOP_KIT_FINAL_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
 
@@ -289,7 +289,7 @@ $(TOP_KIT_FINAL_RESULTS)/6_final.gds: $(TOP_KIT_FINAL_RESULTS)/5_route.odb $$(TO
 $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_FINAL_RESULTS)/6_final.spef: $(TOP_KIT_FINAL_RESULTS)/6_final.gds ;
 
 $(TOP_KIT_FINAL_REPORTS)/timing_after_func.rpt $(TOP_KIT_FINAL_REPORTS)/timing_after_shift.rpt &: \
-		$(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_FINAL_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_FINAL_RESULTS)/6_final.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,func,../$(TOP_KIT_FINAL_VARIANT)/timing_after_func)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,shift,../$(TOP_KIT_FINAL_VARIANT)/timing_after_shift)
 
@@ -337,8 +337,8 @@ $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_N
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_ROUTE_SAMPLE = 1
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_CHECK_NEAR = 0.3
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_KIT_FINAL_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FINAL_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,$(TOP_KIT_CLOSE_RESULTS),$(TOP_KIT_CLOSE_REPORTS),$(TOP_KIT_CLOSE_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
 
@@ -349,7 +349,7 @@ $(TOP_KIT_CLOSE_RESULTS)/6_final.gds: $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $$(TO
 $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_CLOSE_RESULTS)/6_final.spef: $(TOP_KIT_CLOSE_RESULTS)/6_final.gds ;
 
 $(TOP_KIT_CLOSE_REPORTS)/timing_after_func.rpt $(TOP_KIT_CLOSE_REPORTS)/timing_after_shift.rpt &: \
-		$(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_CLOSE_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_CLOSE_RESULTS)/6_final.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_CLOSE_RESULTS)/6_final.spef,func,../$(TOP_KIT_CLOSE_VARIANT)/timing_after_func)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_CLOSE_RESULTS)/6_final.spef,shift,../$(TOP_KIT_CLOSE_VARIANT)/timing_after_shift)
 
@@ -369,8 +369,8 @@ TOP_KIT_FLAT_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FLAT_
 TOP_KIT_FLAT_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_INPUT_SHIFT ?= 48
 
-$(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(TOP_SDC) \
-		flow/common/eco_swap.tcl flow/pcu_top/flat_inputs.tcl
+$(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl)
 	@test $(TOP_KIT_CLOSE_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_CLOSE_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_FLAT_LOGS) $(TOP_KIT_FLAT_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -390,7 +390,7 @@ $(TOP_KIT_FLAT_RESULTS)/6_final.gds: $(TOP_KIT_FLAT_RESULTS)/5_route.odb $$(TOP_
 $(TOP_KIT_FLAT_RESULTS)/6_final.odb $(TOP_KIT_FLAT_RESULTS)/6_final.spef: $(TOP_KIT_FLAT_RESULTS)/6_final.gds ;
 
 $(TOP_KIT_FLAT_REPORTS)/timing_after_func.rpt $(TOP_KIT_FLAT_REPORTS)/timing_after_shift.rpt &: \
-		$(TOP_KIT_FLAT_RESULTS)/6_final.odb $(TOP_KIT_FLAT_RESULTS)/6_final.spef $$(TOP_SDC) eco/slice_kit_eco_timing.tcl
+		$(TOP_KIT_FLAT_RESULTS)/6_final.odb $(TOP_KIT_FLAT_RESULTS)/6_final.spef $$(call src,$$(TOP_SDC)) $(call src,eco/slice_kit_eco_timing.tcl)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FLAT_RESULTS)/6_final.spef,func,../$(TOP_KIT_FLAT_VARIANT)/timing_after_func)
 	$(call top_kit_eco_timing,$<,$(TOP_KIT_FLAT_RESULTS)/6_final.spef,shift,../$(TOP_KIT_FLAT_VARIANT)/timing_after_shift)
 

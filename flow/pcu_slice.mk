@@ -46,19 +46,19 @@ $(SLICE_PLATFORM_DIR)/.source_sha256: slice-platform
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_PLATFORM_DIR)/.source_sha256
+$(SLICE_RESULTS)/1_synth.odb: $(call src,$(SLICE_RTL)) $(call src,$(SLICE_SDC)) $(call src,$(SLICE_CONFIG)) $(SLICE_PLATFORM_DIR)/.source_sha256
 	$(SLICE_ORFS) clean_synth
 	$(SLICE_ORFS) synth
 
 # Floorplan: core from the synthesized area, SRAMs, taps, power grid, scan flops
 
-$(SLICE_WORK)/core_area.mk: $(SLICE_RESULTS)/1_synth.odb flow/common/core_size.tcl
+$(SLICE_WORK)/core_area.mk: $(SLICE_RESULTS)/1_synth.odb $(call src,flow/common/core_size.tcl)
 	SIZE_DB=$< SIZE_OUT=$@ SIZE_UTILIZATION=53 SIZE_ASPECT=1.0 SIZE_MARGIN=2.16 SIZE_GRID=2.16 \
 		$(SLICE_OPENROAD) flow/common/core_size.tcl
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WORK)/core_area.mk flow/pcu_slice/floorplan.mk $(SLICE_FLOORPLAN_SCRIPTS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WORK)/core_area.mk $(call src,flow/pcu_slice/floorplan.mk) $(call src,$(SLICE_FLOORPLAN_SCRIPTS))
 	$(SLICE_ORFS) do-floorplan
 
 # Placement: global placement without pins, scan chains, pins, timing-driven
@@ -66,13 +66,16 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_WORK)/cor
 
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/pcu_slice/place.mk $(SLICE_PLACE_SCRIPTS)
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call src,flow/pcu_slice/place.mk) $(call src,$(SLICE_PLACE_SCRIPTS))
 	$(SLICE_ORFS) do-place
 
 # Placed timing at both corners in func, global-route overflow, and the
 # picture for the documents
 
-$(SLICE_OBJECTS)/vars.tcl: $(SLICE_CONFIG) flow/pcu_slice.mk
+$(SLICE_WORK)/settings.txt: settings-force
+	$(call settings,$@,'$(SLICE_ORFS)')
+
+$(SLICE_OBJECTS)/vars.tcl: $(call src,$(SLICE_CONFIG)) $(SLICE_WORK)/settings.txt
 	$(SLICE_ORFS) vars
 
 slice-timing: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
@@ -127,15 +130,15 @@ slice-clean:
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/pcu_slice/cts.mk flow/pcu_slice/pre_cts.tcl \
-		flow/pcu_slice/post_cts.tcl flow/pcu_slice/clock_tree.tcl flow/common/clock_balance.tcl flow/common/clock_leaves.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call src,flow/pcu_slice/cts.mk) $(call src,flow/pcu_slice/pre_cts.tcl) \
+		$(call src,flow/pcu_slice/post_cts.tcl) $(call src,flow/pcu_slice/clock_tree.tcl) $(call src,flow/common/clock_balance.tcl) $(call src,flow/common/clock_leaves.tcl)
 	$(SLICE_ORFS) do-cts
 
 # Global route with repair, detailed route and fill
 
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/pcu_slice/route.mk
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call src,flow/pcu_slice/route.mk)
 	$(SLICE_ORFS) do-5_1_grt
 
 slice-route: $(SLICE_RESULTS)/5_route.odb

@@ -59,7 +59,7 @@ top-platform:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SLICE_VIEW_FILES) | top-platform
+$(TOP_RESULTS)/1_synth.odb: $(call src,$(TOP_RTL)) $(call src,$(TOP_SDC)) $(call src,$(TOP_CONFIG)) $(TOP_SLICE_VIEW_FILES) | top-platform
 	mkdir -p $(TOP_WORK)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth > $(TOP_WORK)/synth.log 2>&1
@@ -68,7 +68,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SLICE_VIEW
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call src,$(TOP_FLOORPLAN_SCRIPTS))
 	$(TOP_ORFS) do-floorplan > $(TOP_WORK)/floorplan.log 2>&1
 
 # Placement: regions, global placement without pins, scan chains, pins,
@@ -76,13 +76,16 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIP
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call src,$(TOP_PLACE_SCRIPTS))
 	$(TOP_ORFS) do-place > $(TOP_WORK)/place.log 2>&1
 
 # Placed timing in func at both corners, global-route congestion, and the
 # picture for the documents
 
-$(TOP_OBJECTS)/vars.tcl: $(TOP_CONFIG) flow/pcu_top.mk
+$(TOP_WORK)/settings.txt: settings-force
+	$(call settings,$@,'$(TOP_ORFS)')
+
+$(TOP_OBJECTS)/vars.tcl: $(call src,$(TOP_CONFIG)) $(TOP_WORK)/settings.txt
 	$(TOP_ORFS) vars
 
 top-timing: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
@@ -134,8 +137,8 @@ top-clean:
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/pcu_top/cts.mk flow/pcu_top/pre_cts.tcl flow/pcu_top/clock_tree.tcl \
-		flow/pcu_top/post_cts.tcl flow/common/clock_leaves.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call src,flow/pcu_top/cts.mk) $(call src,flow/pcu_top/pre_cts.tcl) $(call src,flow/pcu_top/clock_tree.tcl) \
+		$(call src,flow/pcu_top/post_cts.tcl) $(call src,flow/common/clock_leaves.tcl)
 	$(TOP_ORFS) do-cts > $(TOP_WORK)/cts.log 2>&1
 
 # Global route with repair, detailed route and fill
@@ -143,7 +146,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/pcu_top/cts.mk flow/pc
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Every ORFS stage writes vars.tcl again, so it is only needed here, not newer
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/pcu_top/route.mk flow/pcu_top/global_route.tcl | $(TOP_OBJECTS)/vars.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call src,flow/pcu_top/route.mk) $(call src,flow/pcu_top/global_route.tcl) | $(TOP_OBJECTS)/vars.tcl
 	cd $(FLOW_HOME) && source $(abspath $(TOP_OBJECTS))/vars.sh && \
 		openroad -no_init -exit -threads $(TOP_THREADS) $(abspath flow/pcu_top/global_route.tcl) > $(abspath $(TOP_WORK))/grt.log 2>&1
 
@@ -156,8 +159,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS) flow/pcu_top/pre_final_report.tcl \
-		flow/pcu_top/layer_rc.tcl flow/pcu_top/net_names.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS) $(call src,flow/pcu_top/pre_final_report.tcl) \
+		$(call src,flow/pcu_top/layer_rc.tcl) $(call src,flow/pcu_top/net_names.tcl)
 	$(TOP_ORFS) do-finish > $(TOP_WORK)/final.log 2>&1
 	$(TOP_ORFS) do-gds > $(TOP_WORK)/gds.log 2>&1
 

@@ -26,8 +26,8 @@ slice-eco: $(SLICE_ECO_RESULTS)/5_route.odb
 
 # Parasitics older than the database come from another layout, whose nets
 # read_spef would put on this one without a word.
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_OBJECTS)/vars.tcl $(SLICE_SDC) \
-		flow/common/eco_swap.tcl $(SLICE_ECO_EDITS) flow/pcu_slice/clock_tree.tcl flow/common/clock_balance.tcl
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_OBJECTS)/vars.tcl $(call src,$(SLICE_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,$(SLICE_ECO_EDITS)) $(call src,flow/pcu_slice/clock_tree.tcl) $(call src,flow/common/clock_balance.tcl)
 	@for spef in $(SLICE_ECO_SPEF_SLOW) $(SLICE_ECO_SPEF_FAST); do \
 		test $$spef -nt $< || { echo "$$spef is missing or older than $<"; exit 1; }; \
 	done

@@ -37,8 +37,8 @@ TOP_ECO_ROUTE_ATTEMPTS ?= 8
 
 top-eco-route: $(TOP_ECO_ROUTE_RESULTS)/5_route.odb
 
-$(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
-		flow/pcu_top/eco_route.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_route.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_ECO_ROUTE_LOGS) $(TOP_ECO_ROUTE_REPORTS)
 	rm -f $(TOP_ECO_ROUTE_RESULTS)/5_route*.odb $(TOP_ECO_ROUTE_LOGS)/5_*.log
@@ -118,9 +118,9 @@ TOP_ECO_EDITS ?= flow/pcu_top/eco_edits.tcl
 
 top-eco: $(TOP_ECO_RESULTS)/5_route.odb
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
-		flow/common/eco_swap.tcl $(TOP_ECO_EDITS) flow/pcu_top/clock_vt_trim.tcl flow/pcu_top/slew_swaps.tcl \
-		flow/pcu_top/clock_tree.tcl flow/pcu_top/geometry.tcl
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,$(TOP_ECO_EDITS)) $(call src,flow/pcu_top/clock_vt_trim.tcl) $(call src,flow/pcu_top/slew_swaps.tcl) \
+		$(call src,flow/pcu_top/clock_tree.tcl) $(call src,flow/pcu_top/geometry.tcl)
 	@for spef in $(TOP_ECO_SPEF_SLOW) $(TOP_ECO_SPEF_FAST); do \
 		test $$spef -nt $< || { echo "$$spef is missing or older than $<"; exit 1; }; \
 	done
@@ -248,8 +248,8 @@ define eco_fix_stage
 	cat $(5)/eco.rpt
 endef
 
-$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(TOP_SDC) \
-		flow/pcu_top/eco_fix.tcl flow/common/held_route.tcl flow/common/held_route_mend.tcl flow/common/route_check.tcl
+$(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD),$(TOP_FIX_ROUTE_ALL))
 
