@@ -35,7 +35,8 @@ kit-update:
 # A settings file is rewritten only when its text changes, so that a stage
 # runs again when its settings do and not whenever this file is edited. Paths
 # inside the checkout are written relative to it, so that a checkout laid
-# elsewhere reads the same settings.
+# elsewhere reads the same settings. The flow's make lines leave out the
+# thread count, which its variables file does not hold.
 # $(call settings,file,text)
 define settings
 @mkdir -p $(dir $(1))
@@ -156,7 +157,7 @@ SLICE_KIT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	signoff-slice-eco
 
 $(SLICE_KIT_ECO_WORK)/settings.txt: settings-force
-	$(call settings,$@,'$(SLICE_KIT_ECO_ORFS)')
+	$(call settings,$@,'$(filter-out NUM_CORES=%,$(SLICE_KIT_ECO_ORFS))')
 
 $(SLICE_KIT_ECO_OBJECTS)/vars.tcl: $(call src,$(SLICE_CONFIG)) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_WORK)/settings.txt
 	$(SLICE_KIT_ECO_ORFS) vars

@@ -65,7 +65,7 @@ TOP_KIT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-kit-eco top-kit-eco-before top-kit-eco-timing top-kit-eco-count top-kit-eco-banned-case
 
 $(TOP_KIT_ECO_WORK)/settings.txt: settings-force
-	$(call settings,$@,'$(TOP_KIT_ECO_ORFS)')
+	$(call settings,$@,'$(filter-out NUM_CORES=%,$(TOP_KIT_ECO_ORFS))')
 
 $(TOP_KIT_ECO_OBJECTS)/vars.tcl: $$(call src,$$(TOP_CONFIG)) $$(TOP_KIT_ECO_PLATFORM) $$(TOP_KIT_ECO_SLICE_LIBS) $(TOP_KIT_ECO_WORK)/settings.txt
 	$(TOP_KIT_ECO_ORFS) vars

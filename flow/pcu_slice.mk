@@ -73,7 +73,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call src,flow/p
 # picture for the documents
 
 $(SLICE_WORK)/settings.txt: settings-force
-	$(call settings,$@,'$(SLICE_ORFS)')
+	$(call settings,$@,'$(filter-out NUM_CORES=%,$(SLICE_ORFS))')
 
 $(SLICE_OBJECTS)/vars.tcl: $(call src,$(SLICE_CONFIG)) $(SLICE_WORK)/settings.txt
 	$(SLICE_ORFS) vars

@@ -83,7 +83,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call src,$(TOP_PLAC
 # picture for the documents
 
 $(TOP_WORK)/settings.txt: settings-force
-	$(call settings,$@,'$(TOP_ORFS)')
+	$(call settings,$@,'$(filter-out NUM_CORES=%,$(TOP_ORFS))')
 
 $(TOP_OBJECTS)/vars.tcl: $(call src,$(TOP_CONFIG)) $(TOP_WORK)/settings.txt
 	$(TOP_ORFS) vars
