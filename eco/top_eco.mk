@@ -219,8 +219,8 @@ TOP_KIT_REFIX_SLEW_TARGET ?= 290
 TOP_KIT_REFIX_ROUTE_ALL ?= 1
 TOP_KIT_REFIX_ROUTE_PLAIN ?= 0
 
-$(TOP_KIT_REFIX_RESULTS)/5_route.odb: TOP_FIX_HOLD_MARGIN = $(TOP_KIT_REFIX_HOLD_MARGIN)
-$(TOP_KIT_REFIX_RESULTS)/5_route.odb: TOP_FIX_SLEW_TARGET = $(TOP_KIT_REFIX_SLEW_TARGET)
+$(TOP_KIT_REFIX_RESULTS)/5_route.odb: private TOP_FIX_HOLD_MARGIN = $(TOP_KIT_REFIX_HOLD_MARGIN)
+$(TOP_KIT_REFIX_RESULTS)/5_route.odb: private TOP_FIX_SLEW_TARGET = $(TOP_KIT_REFIX_SLEW_TARGET)
 $(TOP_KIT_REFIX_RESULTS)/5_route.odb: $(TOP_KIT_SWAP_RESULTS)/5_route.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,$(TOP_KIT_REFIX_RESULTS),$(TOP_KIT_REFIX_REPORTS),$(TOP_KIT_REFIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_REFIX_ROUTE_ALL),$(TOP_KIT_REFIX_ROUTE_PLAIN))
@@ -273,10 +273,10 @@ TOP_KIT_FINAL_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FINA
 TOP_KIT_FINAL_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FINAL_VARIANT)
 TOP_KIT_FINAL_SETUP_CELL ?= BUFx12f_ASAP7_75t_SL
 
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_HOLD_CORNERS = slow fast
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_CHECK_RECHECK = 2
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: TOP_FIX_ATTEMPTS = 10
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
 $(TOP_KIT_FINAL_RESULTS)/5_route.odb: $(TOP_KIT_TRIM_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_KIT_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
@@ -326,17 +326,17 @@ TOP_KIT_CLOSE_MOVE_DETOUR ?= 30
 TOP_KIT_CLOSE_MOVE_NEAR ?= 20
 TOP_KIT_CLOSE_MOVE_GUARD ?= 40
 
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_HOLD_CORNERS = slow fast
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_CHECK_RECHECK = 2
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_ATTEMPTS = 10
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_BLOCK_SLEW = $(TOP_KIT_CLOSE_BLOCK_SLEW)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_BLOCK_GUARD = $(TOP_KIT_CLOSE_BLOCK_GUARD)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_DETOUR = $(TOP_KIT_CLOSE_MOVE_DETOUR)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_NEAR)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_ROUTE_SAMPLE = 1
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: TOP_FIX_CHECK_NEAR = 0.3
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_SLEW = $(TOP_KIT_CLOSE_BLOCK_SLEW)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_GUARD = $(TOP_KIT_CLOSE_BLOCK_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_DETOUR = $(TOP_KIT_CLOSE_MOVE_DETOUR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_NEAR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ROUTE_SAMPLE = 1
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_NEAR = 0.3
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
 	@test $(TOP_KIT_FINAL_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FINAL_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
