@@ -489,3 +489,27 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``top_kit_eco.rst``, ``flat_timing.rst``
+   * - ``make signoff`` from a clean checkout, kept build folder
+     - b5bb7c5
+     - slice and top, both states
+     - four whole sign-offs with ``--record`` (all SIGNOFF PASS), flat timing
+       of both states, targets, scan shift; no stage built
+     - -41.1 (flat at freeze); +6.9 (top), +12.6 (top, updated kit)
+     - -
+     - +1.3 (TT, top, updated kit)
+     - -
+     - sign-off routing 0 markers at both levels
+     - -
+     - ``clean_checkout_signoff.rst``
+   * - rebuild from an empty build folder
+     - b5bb7c5
+     - slice
+     - GDS and whole sign-off (SIGNOFF PASS); placement, final DEF and
+       netlist equal to the kept ones byte for byte
+     - +7.8
+     - 0
+     - +3.4 (FF)
+     - -
+     - sign-off routing 0 markers
+     - -
+     - ``clean_checkout_signoff.rst``

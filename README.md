@@ -96,9 +96,18 @@ sign-off of its kit ECO's swap round with `--release` (`kit_eco_flat`,
 flow of commit 6bbd0b0, `build/signoff/top_eco_release`; recorded in
 `runs/signoff.csv` by the first whole run on the same database), and the flat ones after the kit update from the same
 database's first whole run (`build/signoff/top_eco_flat`) with the slice's
-kit-update ECO. Every
-sign-off figure here comes from runs on the build folder of this machine;
-`make signoff` has not been run whole from a clean checkout.
+kit-update ECO. `make signoff SIGNOFF_RECORD=--record` then ran whole
+from a clean checkout of commit b5bb7c5 on this machine's build folder
+(`runs/clean_checkout_signoff.rst`): SIGNOFF PASS on all four (slice and
+top at freeze, both after the kit update), flat timing after the kit update,
+`make targets` and the top's scan shift pass, flat timing at freeze fails
+as above, and every recorded figure equalled the one already in
+`runs/signoff.csv`. That run built no stage: make judges stages by the
+content of their inputs, and the build folder's results were taken in when
+that came in, which states and does not check that they are what the
+committed scripts make. A rebuild from an empty build folder, started beside
+it, made the slice again byte for byte and signed it off (SIGNOFF PASS);
+the top's stages and both kit-update ECOs have not been rebuilt from empty.
 
 ## What is closed and what is open
 
@@ -156,10 +165,20 @@ and a swap round that judges the core inputs as flat timing does (12 SLVT
 swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted, logic, ports, pins, pin order, outline and clock tree unchanged.
 
 Open:
-- That `make` rebuilds the kit ECO's sixth stage (`kit_eco_final`) exactly
-  from the start is not shown: its attempts 7 to 9 were run with the
-  stage's commands by hand, and the re-check of markers was added after
-  them. The two stages after it ran whole under make.
+- A rebuild of every result from an empty build folder has reached the
+  top's flow (the slice came out equal to the kept one and signs off); the
+  top's stages, both kit-update ECOs and their sign-off have not been
+  rebuilt from empty. Until they are, the kept results stand as taken in
+  (`runs/clean_checkout_signoff.rst` lists what is known against them:
+  stages built before later, default-off options of their scripts, the kit
+  ECO's stages at three, four and eight threads, and the kit ECO's sixth
+  stage, `kit_eco_final`, whose attempts 7 to 9 ran with the stage's
+  commands by hand).
+- Reading the recipes of a whole-chain build of the top's kit ECO found
+  that make would have handed the later fix stages' settings to the
+  earlier ones; they are private to their stage since commit b5bb7c5. The
+  fix stages' own settings are not in a settings file, so a change of one
+  in `eco/top_eco.mk` does not make its stage run again.
 - Flat timing at freeze misses setup at SS in `func` (`build/flat_v7`) by
   41.1 ps on 54 endpoints, all from `env_ready` into `u_gather`: the top's
   own sign-off meets them (+6.9 ps worst), since it counts the 500 ps input
@@ -192,7 +211,9 @@ Open:
   placement 257 s, top checks 163 s). Release 1.1 (4cef0b4), as committed
   before this line, passed in the same way in 1,018 s (load average 1.9 at
   its end), and its code (a0a8faa) in 1,069 s beside an eight-thread
-  sign-off run. Earlier runs took 1,257 s (3c3f8c6)
+  sign-off run. Commit b5bb7c5, with the content stamps, passed in 1,165 s
+  beside a sign-off run and the rebuild from empty (load average 13 on 15
+  cores). Earlier runs took 1,257 s (3c3f8c6)
   and 1,221 s (3455711), before the top's check sessions and the slice's
   timing views went side by side, and 1,508 s (c9e5f85) beside an
   eight-thread route. Since the same steps took up to 2.3 times as long with
@@ -207,7 +228,11 @@ Open:
 The project needs the tools on this machine's PATH: `signoff` (the sign-off
 command, which is the project's only sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA and
-KLayout. `build/` holds every run; it may be a link to a cache folder.
+KLayout. `build/` holds every run; it may be a link to a cache folder. A
+stage depends on the content of the committed files that it reads (stamps in
+`build/stamps`) and on settings files that make rewrites only when their
+text changes, so a fresh checkout over a kept build folder redoes only the
+stages whose inputs changed.
 
 | command | what it does |
 |---|---|
