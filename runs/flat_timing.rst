@@ -425,3 +425,54 @@ and loads in the frozen top as well (``u_gather/place7678`` at 383.0,
 run counts the input budget from a later reference. The frozen top is not
 changed again here, since it is the start of the kit-update ECO and its
 sign-off stands; its flat miss (-41.1 ps) stays open.
+
+A closing stage on the frozen top
+=================================
+
+The third attempt at the frozen top's miss ran the kit-update ECO's closing
+stage, with the same settings, on the frozen top's fix stage as a variant of
+its own (``make top-eco-close``, ``flow/pcu_top/eco.mk``, variant
+``eco_close``; the stage as committed with this record, on commit
+569234b). The kit-update ECO
+starts from the fix stage, so the variant was not to replace the frozen top
+that the ECO and the hand-off views take; it was to show whether the same
+changes close flat timing at freeze. The stage planned 9 repeaters at slice
+inputs with slow edges and little slack in the top's view, and moved two of
+the gather's load-enable buffers to their loads::
+
+   [INFO FLW-0988] eco_fix: u_gather/place7675 moved from 383.1 332.1 um to its 3 loads at 376.1 377.7 um (24.5 ps at SS)
+   [INFO FLW-0988] eco_fix: u_gather/place7678 moved from 383.0 330.8 um to its 23 loads at 384.2 379.2 um (5.9 ps at SS)
+   setup worst slack at slow (ps)            5.9       34.1
+
+Its nets did not route clean among the held ones. The first attempt's
+router left one violation, and the fresh checks after the nine further
+attempts found 7, 4, 1, 3, 21, 17, 16, 28 and 8 markers on routed nets,
+around the moved buffers in ``u_gather``, while the nets that each attempt
+routed grew from 21 to 138; the stage stopped at its limit of ten attempts
+after 72 minutes at four threads::
+
+   the routed nets still break rules after 10 attempts, see build/pcu_top/logs/asap7/pcu_top/eco_close/5_mend_10.log
+
+To see what the changes are worth, the last attempt's database, markers and
+all, was extracted with the flow's rules (``eco/extract_spef.tcl``), written
+as a netlist (``scripts/write_netlist.tcl``) and timed flat at SS in
+``func`` alone with ``scripts/flat_timing.tcl`` and the signed-off slice
+(``build/signoff/slice``), the same SPEF standing for both corners::
+
+   SS     func       -2.7         -3.2         2       4.6          0.0         0  violated
+
+     914.5  914.5   clock network delay (propagated)
+     500.0 1414.5 ^ input external delay
+      73.1 1632.7 v u_gather/place7676/Y (BUFx3_ASAP7_75t_L)
+           ...    ^ u_gather/pair[1]$_SDFFE_PN0P_/D
+     770.2 1770.2   clock network delay (propagated)
+      -2.7   slack (VIOLATED)
+
+So the moves take the miss from -41.1 ps on 54 endpoints to -2.7 ps on two,
+``u_gather/pair[1]`` and ``pair[0]`` behind ``place7676``, the load-enable
+buffer that the stage left in place, since its paths had more than 40 ps to
+spare in the top's own view. That figure rests on a database that does not
+route clean and on the flow's extraction, not sign-off's, and the other
+corner and mode were not run. Three attempts (the routing ECO, the fix stage
+and this closing stage) have not closed flat timing at freeze; the miss
+stays open at -41.1 ps on the top that signs off, with its cause as above.

@@ -261,3 +261,52 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
 
 $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6_final.spef: \
 	$(TOP_FIX_RESULTS)/6_final.gds ;
+
+# A closing stage on the frozen top, as a variant beside the fix stage that
+# signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
+# same settings, on the frozen kit. Flat timing at freeze misses setup at SS
+# in func by 41.1 ps on 54 paths from env_ready through the gather's
+# load-enable buffers, which stand 47 um from their driver and loads since
+# placement; after the kit update this stage mended the same paths. The
+# kit-update ECO starts from the fix stage, so this variant is not the
+# frozen top that the ECO and the hand-off views take (TOP_FINAL_RESULTS).
+# It does not route clean: after its 9 slice-input repeaters and 2 moved
+# buffers, the first attempt's router left 1 violation and the fresh checks
+# after the nine others 7, 4, 1, 3, 21, 17, 16, 28 and 8 markers on routed
+# nets (runs/flat_timing.rst).
+TOP_CLOSE_VARIANT = eco_close
+TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
+TOP_CLOSE_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
+TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
+
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = BUFx12f_ASAP7_75t_SL
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_SLEW = 300
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_GUARD = 250
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_DETOUR = 30
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_NEAR = 20
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_GUARD = 40
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ROUTE_SAMPLE = 1
+$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_NEAR = 0.3
+$(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
+		$(call src,flow/common/route_check.tcl)
+	@test $(TOP_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FIX_RESULTS)/6_final.spef,$(TOP_CLOSE_RESULTS),$(TOP_CLOSE_REPORTS),$(TOP_CLOSE_LOGS),$(TOP_OPENROAD),0,0)
+
+$(TOP_CLOSE_RESULTS)/6_final.gds: $(TOP_CLOSE_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-finish > $(TOP_CLOSE_LOGS)/6_finish.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-gds > $(TOP_CLOSE_LOGS)/6_gds.log 2>&1
+
+$(TOP_CLOSE_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/6_final.v $(TOP_CLOSE_RESULTS)/6_final.spef: \
+	$(TOP_CLOSE_RESULTS)/6_final.gds ;
+
+# Its sign-off at freeze, with the configuration of the top that signs off
+# read on this variant (not run, since the stage does not route clean)
+.PHONY: top-eco-close signoff-top-close
+top-eco-close: $(TOP_CLOSE_RESULTS)/6_final.gds
+
+signoff-top-close: $(TOP_CLOSE_RESULTS)/6_final.gds
+	$(SIGNOFF) signoff/pcu_top.toml -D work=$(TOP_WORK) -D variant=$(TOP_CLOSE_VARIANT) --out build/signoff/top_close

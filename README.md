@@ -186,9 +186,15 @@ Open:
   where the flat run takes the mean over the slices' registers as well
   (917.6 ps); and their path runs through the gather's load-enable buffers,
   which stand 47 um from their driver and loads since placement. The
-  kit-update ECO's last two stages mend both after the kit update; the
-  frozen top, which is the start of that ECO and signs off, was not changed
-  again.
+  kit-update ECO's last two stages mend both after the kit update. Three
+  attempts at freeze have not closed it: the routing ECO (-39.8 ps), the fix
+  stage (-41.1 ps) and a closing stage on the frozen top with the kit ECO's
+  settings (`make top-eco-close`), whose nets did not route clean in ten
+  attempts (8 markers on routed nets at the last); timed flat with the
+  flow's extraction, that unclean database missed by 2.7 ps on two
+  endpoints (`runs/flat_timing.rst`). The frozen top that signs off, and
+  that the kit-update ECO starts from, stays as it was, so the frozen state
+  is signed off at both levels but not closed in flat timing.
 - Slice inputs with slow edges: the slice's Liberty views give each input
   one setup value whatever its slew, so the top's sign-off does not see what
   a slow edge costs inside the slice. After the kit update 501 slice inputs
