@@ -89,6 +89,9 @@ committed scripts make. What is known against it:
   threads, and the sixth (``kit_eco_final``) took its attempts 7 to 9 by
   hand (``top_kit_eco.rst``). The make files now pin no count per stage
   beyond their defaults.
+- The kept top's flow ran at six threads and partly before later changes of
+  its placement hooks and constraints (next section), so a rebuild from
+  empty does not give it again.
 - ``build/pcu_top`` is now a link to the work area of the fifth route
   (``build/pcu_top_v5``), so that the default ``TOP_WORK`` finds it.
 
@@ -173,8 +176,21 @@ synthesis, floorplan and placement as they stood.
   ``--record``) is SIGNOFF PASS with 29 checks: the 28 above and the record
   check, which compared its figures with ``runs/signoff.csv`` and found them
   equal (setup +7.8 ps, hold +3.4 ps, 58.9 mW).
-- REBUILD-TOP-HERE
+- The top came out equal to the kept one through its floorplan (the DEFs
+  of ``2_floorplan.odb`` are equal but for the checkout's path in the
+  synthesized netlist's source attributes) and differs from placement on:
+  22,038 components after placement against 23,316, and 24,362 after the
+  clock tree against 25,616. Every stage of the kept top's flow ran at six
+  threads (``Using 6 thread(s)`` in each log), where the make files'
+  default is four, and its placement (26 December, 14:19) is older than the
+  commits of two changes to the placement hooks (86519c0, c83a10c) and, with
+  its clock tree (19:35), older than one or both of two changes to
+  ``constraints/pcu_top.sdc`` (aa00183, e75543a). So the top that signs off
+  is not what the committed make files rebuild from empty: the rebuilt top
+  is a new layout, which its routing ECO, swap ECO and fix stage, and then
+  the kit-update ECO, must close afresh. Its detailed route was running
+  when this record was written.
 
-The top's stages, the kit-update ECO of both levels and their sign-off had
-not been reached when this record was written; the run goes on in the next
-session from the stages it has finished.
+The top's ECO stages, the kit-update ECO of both levels and their sign-off
+had not been reached when this record was written. A make in that checkout
+takes up from the stages it has finished.

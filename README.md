@@ -106,8 +106,13 @@ as above, and every recorded figure equalled the one already in
 content of their inputs, and the build folder's results were taken in when
 that came in, which states and does not check that they are what the
 committed scripts make. A rebuild from an empty build folder, started beside
-it, made the slice again byte for byte and signed it off (SIGNOFF PASS);
-the top's stages and both kit-update ECOs have not been rebuilt from empty.
+it, made the slice again byte for byte and signed it off (SIGNOFF PASS).
+Its top equals the kept one through the floorplan and differs from
+placement on, since the kept top's flow ran at six threads and partly
+before later changes of its placement hooks and constraints; so the top
+that signs off is not what the committed make files rebuild from empty, and
+the rebuilt top, its ECOs and both kit-update ECOs have not been closed or
+signed off.
 
 ## What is closed and what is open
 
@@ -166,9 +171,12 @@ swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128
 
 Open:
 - A rebuild of every result from an empty build folder has reached the
-  top's flow (the slice came out equal to the kept one and signs off); the
-  top's stages, both kit-update ECOs and their sign-off have not been
-  rebuilt from empty. Until they are, the kept results stand as taken in
+  top's detailed route (the slice came out equal to the kept one and signs
+  off). The rebuilt top differs from the kept one from placement on (six
+  threads then, four by default now; placement hooks and constraints
+  changed after), so it is a new layout that its ECO stages must close
+  afresh; neither it nor the kit-update ECOs built on it have been closed
+  or signed off. Until they are, the kept results stand as taken in
   (`runs/clean_checkout_signoff.rst` lists what is known against them:
   stages built before later, default-off options of their scripts, the kit
   ECO's stages at three, four and eight threads, and the kit ECO's sixth
