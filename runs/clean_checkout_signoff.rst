@@ -44,7 +44,8 @@ stage, and the same ``make -n`` shows each stage with its own.
 
 ``make ci`` on a clean clone of b5bb7c5 with an empty ``HOME`` passed in
 1,165 s, beside the two runs below (load average 13 on 15 cores; lanes: slice
-placement 457 s, top placement 423 s, top bench 725 s).
+placement 457 s, top placement 423 s, top bench 725 s), and on one of
+a48b977 in 1,230 s beside the rebuild (load average 5 to 6).
 
 Taking in the kept build folder
 ===============================
