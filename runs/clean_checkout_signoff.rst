@@ -86,13 +86,15 @@ committed scripts make. What is known against it:
   ``eco_swap.tcl``, ``route_check.tcl``) gained options after the stages
   that read them were built; each option is off unless a stage sets it, and
   the earlier stages do not. This was read in the diffs, not run again.
-- The stages of the top's kit-update ECO ran at three, four and eight
-  threads, and the sixth (``kit_eco_final``) took its attempts 7 to 9 by
+- The top's routing ECO, swap ECO and fix stage ran at eight threads
+  (``Using 8 thread(s)`` in their logs), where ``TOP_THREADS`` defaults to
+  four; the stages of the top's kit-update ECO ran at three, four and eight
+  threads, where ``TOP_KIT_ECO_THREADS`` defaults to three, and the sixth (``kit_eco_final``) took its attempts 7 to 9 by
   hand (``top_kit_eco.rst``). The make files now pin no count per stage
   beyond their defaults.
-- The kept top's flow ran at six threads and partly before later changes of
-  its placement hooks and constraints (next section), so a rebuild from
-  empty does not give it again.
+- The kept top's flow ran at six threads, and its placement is older than
+  the commits of later changes to its placement hooks and constraints
+  (next section), so a rebuild from empty does not give it again.
 - ``build/pcu_top`` is now a link to the work area of the fifth route
   (``build/pcu_top_v5``), so that the default ``TOP_WORK`` finds it.
 
@@ -177,9 +179,10 @@ synthesis, floorplan and placement as they stood.
   ``--record``) is SIGNOFF PASS with 29 checks: the 28 above and the record
   check, which compared its figures with ``runs/signoff.csv`` and found them
   equal (setup +7.8 ps, hold +3.4 ps, 58.9 mW).
-- The top came out equal to the kept one through its floorplan (the DEFs
-  of ``2_floorplan.odb`` are equal but for the checkout's path in the
-  synthesized netlist's source attributes) and differs from placement on:
+- The top came out equal to the kept one through its floorplan (the
+  synthesized netlists differ only in the checkout's path in source
+  attributes, and the DEFs written from ``2_floorplan.odb`` are equal) and
+  differs from placement on:
   22,038 components after placement against 23,316, and 24,362 after the
   clock tree against 25,616. Every stage of the kept top's flow ran at six
   threads (``Using 6 thread(s)`` in each log), where the make files'
@@ -189,7 +192,8 @@ synthesis, floorplan and placement as they stood.
   ``constraints/pcu_top.sdc`` (aa00183, e75543a). So the top that signs off
   is not what the committed make files rebuild from empty: the rebuilt top
   is a new layout, which its routing ECO, swap ECO and fix stage, and then
-  the kit-update ECO, must close afresh. Its detailed route was running
+  the kit-update ECO, must close afresh. Its detailed route ended with no
+  violation (``Number of violations = 0``), and its routing ECO was running
   when this record was written.
 
 The top's ECO stages, the kit-update ECO of both levels and their sign-off
