@@ -186,8 +186,9 @@ Open:
 - Reading the recipes of a whole-chain build of the top's kit ECO found
   that make would have handed the later fix stages' settings to the
   earlier ones; they are private to their stage since commit b5bb7c5. The
-  fix stages' own settings are not in a settings file, so a change of one
-  in `eco/top_eco.mk` does not make its stage run again.
+  ECO stages' own settings (margins, cells, targets: both levels, both
+  states, all but the top kit ECO's first stage) are make variables outside
+  any settings file, so a change of one does not make its stage run again.
 - Flat timing at freeze misses setup at SS in `func` (`build/flat_v7`) by
   41.1 ps on 54 endpoints, all from `env_ready` into `u_gather`: the top's
   own sign-off meets them (+6.9 ps worst), since it counts the 500 ps input
