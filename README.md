@@ -172,7 +172,7 @@ swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128
 
 Open:
 - A rebuild of every result from an empty build folder has reached the
-  top's detailed route (the slice came out equal to the kept one and signs
+  top's routing ECO (the slice came out equal to the kept one and signs
   off). The rebuilt top differs from the kept one from placement on (six
   threads then, four by default now; its placement is older than the
   commits of later changes to its placement hooks and constraints), so it is a new layout that its ECO stages must close
@@ -262,6 +262,7 @@ stages whose inputs changed.
 | `make top-eco-route` | the top's routing ECO: the capture bus's repeater chains, upsized drivers, repair with new cells, and a route of every signal net from a new global route |
 | `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS |
 | `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS (the variant that signs off) |
+| `make top-eco-close` | a closing stage on the frozen top with the kit ECO's closing settings, as a variant that neither the hand-off nor the kit ECO takes (its nets did not route clean in ten attempts, `runs/flat_timing.rst`) |
 | `make slice-kit-eco`, `make signoff-slice-eco` | the slice's ECO on the updated kit, and its sign-off (`signoff/pcu_slice_eco.toml`) |
 | `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit in eight stages (swaps, `kit_eco`; a fix stage with a route of every net, `kit_eco_fix`; swaps, `kit_eco_swap`; a fix stage with margins and a route of every net, `kit_eco_refix`; swaps, `kit_eco_trim`; a fix stage among held nets, `kit_eco_final`; a closing stage among held nets, `kit_eco_close`; swaps for flat timing, `kit_eco_flat`, the variant that its sign-off reads), and its sign-off (`signoff/pcu_top_eco.toml`) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
