@@ -92,9 +92,10 @@ committed scripts make. What is known against it:
   threads, where ``TOP_KIT_ECO_THREADS`` defaults to three, and the sixth (``kit_eco_final``) took its attempts 7 to 9 by
   hand (``top_kit_eco.rst``). The make files now pin no count per stage
   beyond their defaults.
-- The kept top's flow ran at six threads, and its placement is older than
-  the commits of later changes to its placement hooks and constraints
-  (next section), so a rebuild from empty does not give it again.
+- The kept top's placement is older than the commits of later changes to
+  its placement hooks and constraints, and a rebuild from empty does not
+  give it again, at four threads or at the six that it ran at (next
+  section).
 - ``build/pcu_top`` is now a link to the work area of the fifth route
   (``build/pcu_top_v5``), so that the default ``TOP_WORK`` finds it.
 
@@ -186,11 +187,16 @@ synthesis, floorplan and placement as they stood.
   22,038 components after placement against 23,316, and 24,362 after the
   clock tree against 25,616. Every stage of the kept top's flow ran at six
   threads (``Using 6 thread(s)`` in each log), where the make files'
-  default is four, and its placement (26 December, 14:19) is older than the
-  commits of two changes to the placement hooks (86519c0, c83a10c) and, with
-  its clock tree (19:35), older than one or both of two changes to
-  ``constraints/pcu_top.sdc`` (aa00183, e75543a). So the top that signs off
-  is not what the committed make files rebuild from empty: the rebuilt top
+  default is four, but that is not the cause: the placement stage run
+  again at six threads from the rebuild's floorplan
+  (``make TOP_WORK=build/s11_top6 TOP_THREADS=6 .../3_place.odb``, 271 s)
+  wrote a DEF equal to the four-thread one, 22,038 components. The kept
+  placement (26 December, 14:19) is older than the commits of two changes
+  to the placement hooks (86519c0, c83a10c) and, with its clock tree
+  (19:35), older than one or both of two changes to
+  ``constraints/pcu_top.sdc`` (aa00183, e75543a), so it comes from inputs
+  other than the committed ones. The top that signs off is therefore not
+  what the committed make files rebuild from empty: the rebuilt top
   is a new layout, which its routing ECO, swap ECO and fix stage, and then
   the kit-update ECO, must close afresh. Its detailed route ended with no
   violation (``Number of violations = 0``), and its routing ECO was running

@@ -108,9 +108,9 @@ that came in, which states and does not check that they are what the
 committed scripts make. A rebuild from an empty build folder, started beside
 it, made the slice again byte for byte and signed it off (SIGNOFF PASS).
 Its top equals the kept one through the floorplan and differs from
-placement on: the kept top's flow ran at six threads (four is the
-default), and its placement is older than the commits of later changes to
-its placement hooks and constraints; so the top
+placement on, at four threads and at the six that the kept top ran at: the
+kept placement is older than the commits of later changes to its placement
+hooks and constraints; so the top
 that signs off is not what the committed make files rebuild from empty, and
 the rebuilt top, its ECOs and both kit-update ECOs have not been closed or
 signed off.
@@ -173,9 +173,10 @@ swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128
 Open:
 - A rebuild of every result from an empty build folder has reached the
   top's routing ECO (the slice came out equal to the kept one and signs
-  off). The rebuilt top differs from the kept one from placement on (six
-  threads then, four by default now; its placement is older than the
-  commits of later changes to its placement hooks and constraints), so it is a new layout that its ECO stages must close
+  off). The rebuilt top differs from the kept one from placement on (the
+  kept placement is older than the commits of later changes to its
+  placement hooks and constraints; the thread count does not change the
+  placement), so it is a new layout that its ECO stages must close
   afresh; neither it nor the kit-update ECOs built on it have been closed
   or signed off. Until they are, the kept results stand as taken in
   (`runs/clean_checkout_signoff.rst` lists what is known against them:
