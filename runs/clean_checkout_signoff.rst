@@ -189,7 +189,7 @@ synthesis, floorplan and placement as they stood.
   threads (``Using 6 thread(s)`` in each log), where the make files'
   default is four, but that is not the cause: the placement stage run
   again at six threads from the rebuild's floorplan
-  (``make TOP_WORK=build/s11_top6 TOP_THREADS=6 .../3_place.odb``, 271 s)
+  (``make TOP_WORK=build/top_place6 TOP_THREADS=6 .../3_place.odb``, 271 s)
   wrote a DEF equal to the four-thread one, 22,038 components. The kept
   placement (26 December, 14:19) is older than the commits of two changes
   to the placement hooks (86519c0, c83a10c) and, with its clock tree
