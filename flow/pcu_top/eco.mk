@@ -17,8 +17,9 @@ TOP_ECO_RESET_HOLD ?= rst_n 8 reg_rst_n 2
 TOP_ECO_SLEW_MARGIN ?= 10
 # Drivers over this slew at SS on the flow's extraction take a larger size
 TOP_ECO_SLEW_UPSIZE ?= 280
-# Wide fan-outs shared among copies of their driver: instance and copies
-TOP_ECO_SPLIT ?= u_gather/place7675 3
+# Wide fan-outs shared among copies of their driver: a gate, whose widest
+# net through buffers is split, and the number of copies
+TOP_ECO_SPLIT ?= u_gather/_563_ 3
 # The capture bus's port nets get new repeaters, one every 50 um along the
 # middle channel
 TOP_ECO_BUS_PORTS ?= cap_in* cap_out*

@@ -270,21 +270,48 @@ foreach {from to} $bus_runs {
 utl::info FLW 954 "eco_route: capture bus, $bus_removed repeaters removed, $bus_added placed along the channel,\
   [llength $bus_skipped] ports left as they were: $bus_skipped"
 
-# Wide fan-outs named in ECO_SPLIT (driver and group count): the loads,
-# taken in order of x, are shared among that many copies of the driver's
-# cell, each placed at the centre of its loads. The gather's load enable
-# from env_ready drove 30 loads from one BUFx16f over 72 ps of wire, with
-# 219 ps of slew at its far loads.
+# Wide fan-outs named in ECO_SPLIT (a gate and a group count): the net of
+# most loads in the gate's fan-out through buffers and inverters is found by
+# query (buffers only), and its loads, taken in order of x, are shared among that many
+# copies of its driver's cell, each placed at the centre of its loads. The
+# gather's load enable from env_ready (the gate u_gather/_563_) drove 60
+# loads from one buffer in one placement and 63 in another, with over 200 ps
+# of slew at its far loads; the names of the placement's buffers differ from
+# one placement to the next, the synthesized gate's do not.
+proc widest_fanout {term} {
+  set net [$term getNet]
+  set best {}
+  if {[string match "BUF*" [[[$term getInst] getMaster] getName]]} {
+    set best [list $net [llength [$net getITerms]]]
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![string match "BUF*" [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    set found [widest_fanout [[$load getInst] findITerm Y]]
+    if {$best eq "" || [lindex $found 1] > [lindex $best 1]} {
+      set best $found
+    }
+  }
+  return $best
+}
 set split_added 0
 set split_nets {}
 if {[info exists ::env(ECO_SPLIT)]} {
   foreach {name groups} $::env(ECO_SPLIT) {
-    set driver [$block findInst $name]
-    if {$driver eq "NULL"} {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
       puts "ERROR: no instance $name to split"
       exit 1
     }
-    set net [[$driver findITerm Y] getNet]
+    set widest [widest_fanout [$gate findITerm Y]]
+    if {$widest eq ""} {
+      puts "ERROR: no buffer in the fan-out of $name to split"
+      exit 1
+    }
+    set net [lindex $widest 0]
+    set driver [[net_driver $net] getInst]
+    set name [$driver getName]
     lappend split_nets [$net getName]
     set loads {}
     foreach term [$net getITerms] {
