@@ -14,6 +14,8 @@ export FLOW_HOME
 # content changed. Settings files (eco/eco.mk) do the same for make's own
 # variables, with the checkout's path left out.
 STAMPS = build/stamps
+# ECO stages' own settings files (eco/eco.mk, stage_settings)
+STAGE_SETTINGS = build/settings
 src = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 
 $(STAMPS)/%.sha256: %

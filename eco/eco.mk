@@ -46,6 +46,13 @@ endef
 .PHONY: settings-force
 settings-force:
 
+# An ECO stage's own settings, one line for each make variable that its
+# recipe reads (margins, cells, targets, attempts), in a file that the stage
+# depends on. Target-specific settings of a stage are given to its settings
+# file as well. The files go in STAGE_SETTINGS (Makefile).
+# $(call stage_settings,file,variable names)
+stage_settings = $(call settings,$(1),$(foreach name,$(2),'$(name)=$(strip $($(name)))'))
+
 $(KIT_UPDATE_OUT)/kit_settings.txt: settings-force
 	$(call settings,$@,'$(KIT_UPDATE_KIT)' $(foreach pattern,$(KIT_UPDATE_BANNED),'$(pattern)'))
 
@@ -175,8 +182,13 @@ $(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO
 # its first view of the database for the whole session. An attempt whose
 # routing check names held nets beside the changed ones lists them and exits
 # with 3, and the next attempt routes them with the changed nets.
+$(STAGE_SETTINGS)/pcu_slice_kit_eco.txt: settings-force
+	$(call stage_settings,$@,SLICE_KIT_ECO_SETUP_MARGIN SLICE_KIT_ECO_HOLD_MARGIN SLICE_KIT_ECO_HOLD_GUARD \
+		SLICE_KIT_ECO_BUFFER_CELL SLICE_KIT_ECO_SLEW_BUFFERS SLICE_KIT_ECO_ROUTE_ATTEMPTS)
+
 $(SLICE_KIT_ECO_RESULTS)/5_route.odb: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO_PLATFORM) $(SLICE_KIT_ECO_OBJECTS)/vars.tcl \
-		$(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef $(call src,$(SLICE_SDC)) $(call src,eco/slice_kit_eco.tcl)
+		$(SLICE_KIT_ECO_REPORTS)/frozen_kit.spef $(call src,$(SLICE_SDC)) $(call src,eco/slice_kit_eco.tcl) \
+		$(STAGE_SETTINGS)/pcu_slice_kit_eco.txt
 	mkdir -p $(SLICE_KIT_ECO_LOGS) $(SLICE_KIT_ECO_REPORTS)
 	rm -f $(SLICE_KIT_ECO_REPORTS)/kit_eco_neighbours.txt $(SLICE_KIT_ECO_LOGS)/5_kit_eco*.log
 	for attempt in $$(seq $(SLICE_KIT_ECO_ROUTE_ATTEMPTS)); do \

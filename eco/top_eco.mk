@@ -159,8 +159,12 @@ TOP_KIT_FIX_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FIX_VARIANT)
 # ones left 17, 7, 3, 8 and 5 markers on routed nets at the fresh checks
 TOP_KIT_FIX_ROUTE_ALL ?= 1
 
+$(STAGE_SETTINGS)/pcu_top_kit_eco_fix.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_KIT_FIX_ROUTE_ALL)
+
 $(TOP_KIT_FIX_RESULTS)/5_route.odb: $(TOP_KIT_ECO_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_kit_eco_fix.txt
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_ECO_RESULTS)/6_final.spef,$(TOP_KIT_FIX_RESULTS),$(TOP_KIT_FIX_REPORTS),$(TOP_KIT_FIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_FIX_ROUTE_ALL))
 
 $(TOP_KIT_FIX_RESULTS)/6_final.gds: $(TOP_KIT_FIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
@@ -186,8 +190,11 @@ TOP_KIT_SWAP_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_SWAP_
 TOP_KIT_SWAP_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_SWAP_VARIANT)
 TOP_KIT_SWAP_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_SWAP_VARIANT)
 
+$(STAGE_SETTINGS)/pcu_top_kit_eco_swap.txt: settings-force
+	$(call stage_settings,$@,TOP_KIT_ECO_SETUP_MARGIN TOP_KIT_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS)
+
 $(TOP_KIT_SWAP_RESULTS)/5_route.odb: $(TOP_KIT_FIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl)
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl) $(STAGE_SETTINGS)/pcu_top_kit_eco_swap.txt
 	@test $(TOP_KIT_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_SWAP_LOGS) $(TOP_KIT_SWAP_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -219,10 +226,14 @@ TOP_KIT_REFIX_SLEW_TARGET ?= 290
 TOP_KIT_REFIX_ROUTE_ALL ?= 1
 TOP_KIT_REFIX_ROUTE_PLAIN ?= 0
 
-$(TOP_KIT_REFIX_RESULTS)/5_route.odb: private TOP_FIX_HOLD_MARGIN = $(TOP_KIT_REFIX_HOLD_MARGIN)
-$(TOP_KIT_REFIX_RESULTS)/5_route.odb: private TOP_FIX_SLEW_TARGET = $(TOP_KIT_REFIX_SLEW_TARGET)
+$(TOP_KIT_REFIX_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_refix.txt: private TOP_FIX_HOLD_MARGIN = $(TOP_KIT_REFIX_HOLD_MARGIN)
+$(TOP_KIT_REFIX_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_refix.txt: private TOP_FIX_SLEW_TARGET = $(TOP_KIT_REFIX_SLEW_TARGET)
+$(STAGE_SETTINGS)/pcu_top_kit_eco_refix.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_KIT_REFIX_ROUTE_ALL TOP_KIT_REFIX_ROUTE_PLAIN)
+
 $(TOP_KIT_REFIX_RESULTS)/5_route.odb: $(TOP_KIT_SWAP_RESULTS)/5_route.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_kit_eco_refix.txt
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FIX_RESULTS)/6_final.spef,$(TOP_KIT_REFIX_RESULTS),$(TOP_KIT_REFIX_REPORTS),$(TOP_KIT_REFIX_LOGS),$(TOP_KIT_ECO_OPENROAD),$(TOP_KIT_REFIX_ROUTE_ALL),$(TOP_KIT_REFIX_ROUTE_PLAIN))
 
 $(TOP_KIT_REFIX_RESULTS)/6_final.gds: $(TOP_KIT_REFIX_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
@@ -237,8 +248,11 @@ TOP_KIT_TRIM_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_TRIM_
 TOP_KIT_TRIM_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_TRIM_VARIANT)
 TOP_KIT_TRIM_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_TRIM_VARIANT)
 
+$(STAGE_SETTINGS)/pcu_top_kit_eco_trim.txt: settings-force
+	$(call stage_settings,$@,TOP_KIT_ECO_SETUP_MARGIN TOP_KIT_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS)
+
 $(TOP_KIT_TRIM_RESULTS)/5_route.odb: $(TOP_KIT_REFIX_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl)
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/slew_swaps.tcl) $(STAGE_SETTINGS)/pcu_top_kit_eco_trim.txt
 	@test $(TOP_KIT_REFIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_REFIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_TRIM_LOGS) $(TOP_KIT_TRIM_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -273,12 +287,16 @@ TOP_KIT_FINAL_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FINA
 TOP_KIT_FINAL_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FINAL_VARIANT)
 TOP_KIT_FINAL_SETUP_CELL ?= BUFx12f_ASAP7_75t_SL
 
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
-$(TOP_KIT_FINAL_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_KIT_FINAL_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt: private TOP_FIX_ATTEMPTS = 10
+$(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
+
 $(TOP_KIT_FINAL_RESULTS)/5_route.odb: $(TOP_KIT_TRIM_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_kit_eco_final.txt
 	@test $(TOP_KIT_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_TRIM_RESULTS)/6_final.spef,$(TOP_KIT_FINAL_RESULTS),$(TOP_KIT_FINAL_REPORTS),$(TOP_KIT_FINAL_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
 
@@ -326,19 +344,23 @@ TOP_KIT_CLOSE_MOVE_DETOUR ?= 30
 TOP_KIT_CLOSE_MOVE_NEAR ?= 20
 TOP_KIT_CLOSE_MOVE_GUARD ?= 40
 
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_SLEW = $(TOP_KIT_CLOSE_BLOCK_SLEW)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_GUARD = $(TOP_KIT_CLOSE_BLOCK_GUARD)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_DETOUR = $(TOP_KIT_CLOSE_MOVE_DETOUR)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_NEAR)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ROUTE_SAMPLE = 1
-$(TOP_KIT_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_NEAR = 0.3
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_SETUP_SPLIT = $(TOP_KIT_FINAL_SETUP_CELL)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_ATTEMPTS = 10
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_BLOCK_SLEW = $(TOP_KIT_CLOSE_BLOCK_SLEW)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_BLOCK_GUARD = $(TOP_KIT_CLOSE_BLOCK_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_MOVE_DETOUR = $(TOP_KIT_CLOSE_MOVE_DETOUR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_MOVE_NEAR = $(TOP_KIT_CLOSE_MOVE_NEAR)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_MOVE_GUARD = $(TOP_KIT_CLOSE_MOVE_GUARD)
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_ROUTE_SAMPLE = 1
+$(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_CHECK_NEAR = 0.3
+$(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
+
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt
 	@test $(TOP_KIT_FINAL_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FINAL_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,$(TOP_KIT_CLOSE_RESULTS),$(TOP_KIT_CLOSE_REPORTS),$(TOP_KIT_CLOSE_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
 
@@ -369,8 +391,12 @@ TOP_KIT_FLAT_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FLAT_
 TOP_KIT_FLAT_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_INPUT_SHIFT ?= 48
 
+$(STAGE_SETTINGS)/pcu_top_kit_eco_flat.txt: settings-force
+	$(call stage_settings,$@,TOP_KIT_ECO_SETUP_MARGIN TOP_KIT_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS \
+		TOP_KIT_FLAT_INPUT_SHIFT)
+
 $(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl)
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(STAGE_SETTINGS)/pcu_top_kit_eco_flat.txt
 	@test $(TOP_KIT_CLOSE_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_CLOSE_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_FLAT_LOGS) $(TOP_KIT_FLAT_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \

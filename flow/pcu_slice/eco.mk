@@ -26,8 +26,12 @@ slice-eco: $(SLICE_ECO_RESULTS)/5_route.odb
 
 # Parasitics older than the database come from another layout, whose nets
 # read_spef would put on this one without a word.
+$(STAGE_SETTINGS)/pcu_slice_eco.txt: settings-force
+	$(call stage_settings,$@,SLICE_ECO_SPEF_SLOW SLICE_ECO_SPEF_FAST SLICE_ECO_SETUP_MARGIN SLICE_ECO_EDITS)
+
 $(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_OBJECTS)/vars.tcl $(call src,$(SLICE_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,$(SLICE_ECO_EDITS)) $(call src,flow/pcu_slice/clock_tree.tcl) $(call src,flow/common/clock_balance.tcl)
+		$(call src,flow/common/eco_swap.tcl) $(call src,$(SLICE_ECO_EDITS)) $(call src,flow/pcu_slice/clock_tree.tcl) $(call src,flow/common/clock_balance.tcl) \
+		$(STAGE_SETTINGS)/pcu_slice_eco.txt
 	@for spef in $(SLICE_ECO_SPEF_SLOW) $(SLICE_ECO_SPEF_FAST); do \
 		test $$spef -nt $< || { echo "$$spef is missing or older than $<"; exit 1; }; \
 	done

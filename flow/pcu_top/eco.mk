@@ -33,21 +33,34 @@ TOP_ECO_BUS_STEP ?= 50
 TOP_ECO_ROUTE_ITERATIONS ?= 64
 TOP_ECO_MEND_ITERATIONS ?= 8
 TOP_ECO_ROUTE_ATTEMPTS ?= 8
+# Setup and hold margins of the repair, and its hold cell
+TOP_ECO_ROUTE_SETUP_MARGIN ?= 5
+TOP_ECO_ROUTE_HOLD_MARGIN ?= 5
+TOP_ECO_ROUTE_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+
+# Each stage's own settings (eco/eco.mk, stage_settings)
+TOP_ECO_ROUTE_SETTINGS = TOP_ECO_ROUTE_SETUP_MARGIN TOP_ECO_ROUTE_HOLD_MARGIN TOP_ECO_ROUTE_HOLD_CELL TOP_ECO_SLEW_MARGIN \
+	TOP_ECO_RESET_HOLD TOP_ECO_SLEW_UPSIZE TOP_ECO_SPLIT TOP_ECO_BUS_PORTS TOP_ECO_BUS_CELL TOP_ECO_BUS_STEP \
+	TOP_ECO_ROUTE_ITERATIONS TOP_ECO_MEND_ITERATIONS TOP_ECO_ROUTE_ATTEMPTS
 
 .PHONY: top-eco-route top-eco-route-final
 
 top-eco-route: $(TOP_ECO_ROUTE_RESULTS)/5_route.odb
 
+$(STAGE_SETTINGS)/pcu_top_eco_route.txt: settings-force
+	$(call stage_settings,$@,$(TOP_ECO_ROUTE_SETTINGS))
+
 $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_route.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_route.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_eco_route.txt
 	@test $(TOP_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_ECO_ROUTE_LOGS) $(TOP_ECO_ROUTE_REPORTS)
 	rm -f $(TOP_ECO_ROUTE_RESULTS)/5_route*.odb $(TOP_ECO_ROUTE_LOGS)/5_*.log
 	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) \
 		ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_RESULTS)/6_final.spef \
 		ECO_OUT=$(TOP_ECO_ROUTE_RESULTS) ECO_REPORT=$(TOP_ECO_ROUTE_REPORTS)/eco.rpt \
-		ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-		ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_RESET_HOLD="$(TOP_ECO_RESET_HOLD)" \
+		ECO_SETUP_MARGIN=$(TOP_ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_ROUTE_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		ECO_HOLD_CELL=$(TOP_ECO_ROUTE_HOLD_CELL) ECO_RESET_HOLD="$(TOP_ECO_RESET_HOLD)" \
 		ECO_SLEW_UPSIZE=$(TOP_ECO_SLEW_UPSIZE) ECO_SPLIT='$(TOP_ECO_SPLIT)' ECO_BUS_PORTS='$(TOP_ECO_BUS_PORTS)' \
 		ECO_BUS_CELL=$(TOP_ECO_BUS_CELL) ECO_BUS_STEP=$(TOP_ECO_BUS_STEP) \
 		ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
@@ -119,9 +132,13 @@ TOP_ECO_EDITS ?= flow/pcu_top/eco_edits.tcl
 
 top-eco: $(TOP_ECO_RESULTS)/5_route.odb
 
+$(STAGE_SETTINGS)/pcu_top_eco.txt: settings-force
+	$(call stage_settings,$@,TOP_ECO_INPUT TOP_ECO_SPEF_SLOW TOP_ECO_SPEF_FAST TOP_ECO_MODE TOP_ECO_SETUP_MARGIN \
+		TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS TOP_ECO_EDITS)
+
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
 		$(call src,flow/common/eco_swap.tcl) $(call src,$(TOP_ECO_EDITS)) $(call src,flow/pcu_top/clock_vt_trim.tcl) $(call src,flow/pcu_top/slew_swaps.tcl) \
-		$(call src,flow/pcu_top/clock_tree.tcl) $(call src,flow/pcu_top/geometry.tcl)
+		$(call src,flow/pcu_top/clock_tree.tcl) $(call src,flow/pcu_top/geometry.tcl) $(STAGE_SETTINGS)/pcu_top_eco.txt
 	@for spef in $(TOP_ECO_SPEF_SLOW) $(TOP_ECO_SPEF_FAST); do \
 		test $$spef -nt $< || { echo "$$spef is missing or older than $<"; exit 1; }; \
 	done
@@ -196,6 +213,13 @@ TOP_FIX_ROUTE_SAMPLE ?=
 # The top that signs off is this variant
 TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
 
+# The fix stage's own settings, for each stage that runs it, with the
+# variable that names its route of every net
+TOP_FIX_SETTINGS = TOP_FIX_SLEW_TARGET TOP_FIX_SLEW_CELL TOP_FIX_HOLD_CELL TOP_FIX_HOLD_MARGIN TOP_FIX_SETUP_GUARD \
+	TOP_FIX_ATTEMPTS TOP_FIX_SETUP_SPLIT TOP_FIX_SETUP_MARGIN TOP_FIX_HOLD_CORNERS TOP_FIX_CHECK_RECHECK TOP_FIX_CHECK_NEAR \
+	TOP_FIX_BLOCK_SLEW TOP_FIX_BLOCK_GUARD TOP_FIX_BLOCK_CELL TOP_FIX_MOVE_DETOUR TOP_FIX_MOVE_NEAR TOP_FIX_MOVE_GUARD \
+	TOP_FIX_ROUTE_SAMPLE TOP_ECO_MEND_ITERATIONS
+
 .PHONY: top-eco-fix top-eco-fix-final
 
 top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
@@ -249,8 +273,12 @@ define eco_fix_stage
 	cat $(5)/eco.rpt
 endef
 
+$(STAGE_SETTINGS)/pcu_top_eco_fix.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_FIX_ROUTE_ALL)
+
 $(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl)
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_eco_fix.txt
 	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD),$(TOP_FIX_ROUTE_ALL))
 
@@ -280,20 +308,23 @@ TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
 
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_SETUP_SPLIT = BUFx12f_ASAP7_75t_SL
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_HOLD_CORNERS = slow fast
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_RECHECK = 2
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ATTEMPTS = 10
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_SLEW = 300
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_BLOCK_GUARD = 250
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_DETOUR = 30
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_NEAR = 20
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_MOVE_GUARD = 40
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_ROUTE_SAMPLE = 1
-$(TOP_CLOSE_RESULTS)/5_route.odb: private TOP_FIX_CHECK_NEAR = 0.3
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_SETUP_SPLIT = BUFx12f_ASAP7_75t_SL
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_HOLD_CORNERS = slow fast
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_CHECK_RECHECK = 2
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_ATTEMPTS = 10
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_BLOCK_SLEW = 300
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_BLOCK_GUARD = 250
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_MOVE_DETOUR = 30
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_MOVE_NEAR = 20
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_MOVE_GUARD = 40
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_ROUTE_SAMPLE = 1
+$(TOP_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_close.txt: private TOP_FIX_CHECK_NEAR = 0.3
+$(STAGE_SETTINGS)/pcu_top_eco_close.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
+
 $(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
-		$(call src,flow/common/route_check.tcl)
+		$(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_close.txt
 	@test $(TOP_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FIX_RESULTS)/6_final.spef,$(TOP_CLOSE_RESULTS),$(TOP_CLOSE_REPORTS),$(TOP_CLOSE_LOGS),$(TOP_OPENROAD),0,0)
 
