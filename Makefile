@@ -218,7 +218,7 @@ ci-slice: ci-bench-top ci-slice-place
 	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=3 slice-ci slice-check-floorplan-test early-slice
 
 ci-early-top: ci-slice ci-top-place
-	$(CI_MAKE) SIGNOFF_THREADS=3 early-top cell-kinds-test count-banned-test kit-update-check-test
+	$(CI_MAKE) SIGNOFF_THREADS=3 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test
 
 # Check lane
 ci-bench-slice:

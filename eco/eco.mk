@@ -53,6 +53,25 @@ settings-force:
 # $(call stage_settings,file,variable names)
 stage_settings = $(call settings,$(1),$(foreach name,$(2),'$(name)=$(strip $($(name)))'))
 
+# The settings files of two fix stages in a scratch folder: written once, left
+# as they are (date included) when make runs again with the same values,
+# rewritten when a value changes, and a target-specific value reaches its
+# stage's file alone
+SETTINGS_TEST = build/settings_test
+.PHONY: stage-settings-test
+stage-settings-test:
+	rm -rf $(SETTINGS_TEST)
+	$(MAKE) --no-print-directory STAGE_SETTINGS=$(SETTINGS_TEST) $(SETTINGS_TEST)/pcu_top_eco_fix.txt $(SETTINGS_TEST)/pcu_top_kit_eco_final.txt
+	grep -qx 'TOP_FIX_HOLD_CORNERS=fast' $(SETTINGS_TEST)/pcu_top_eco_fix.txt
+	grep -qx 'TOP_FIX_HOLD_CORNERS=slow fast' $(SETTINGS_TEST)/pcu_top_kit_eco_final.txt
+	touch -d 2000-01-01 $(SETTINGS_TEST)/pcu_top_eco_fix.txt
+	$(MAKE) --no-print-directory STAGE_SETTINGS=$(SETTINGS_TEST) $(SETTINGS_TEST)/pcu_top_eco_fix.txt
+	test $$(stat -c %Y $(SETTINGS_TEST)/pcu_top_eco_fix.txt) -eq $$(date -d 2000-01-01 +%s)
+	$(MAKE) --no-print-directory STAGE_SETTINGS=$(SETTINGS_TEST) TOP_FIX_SLEW_TARGET=301 $(SETTINGS_TEST)/pcu_top_eco_fix.txt
+	grep -qx 'TOP_FIX_SLEW_TARGET=301' $(SETTINGS_TEST)/pcu_top_eco_fix.txt
+	test $$(stat -c %Y $(SETTINGS_TEST)/pcu_top_eco_fix.txt) -gt $$(date -d 2000-01-01 +%s)
+	@echo "stage settings: kept when unchanged, rewritten on a changed value, target-specific values in their own stage's file"
+
 $(KIT_UPDATE_OUT)/kit_settings.txt: settings-force
 	$(call settings,$@,'$(KIT_UPDATE_KIT)' $(foreach pattern,$(KIT_UPDATE_BANNED),'$(pattern)'))
 
