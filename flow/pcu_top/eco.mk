@@ -210,8 +210,6 @@ TOP_FIX_MOVE_GUARD ?=
 # wire of the net's route; empty takes only the ends of its shapes
 TOP_FIX_ROUTE_SAMPLE ?=
 
-# The top that signs off is this variant
-TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
 
 # The fix stage's own settings, for each stage that runs it, with the
 # variable that names its route of every net
@@ -290,6 +288,53 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
 
 $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6_final.spef: \
 	$(TOP_FIX_RESULTS)/6_final.gds ;
+
+# A swap round for flat timing, on the fix stage's route, as the kit-update
+# ECO ends with one (kit_eco_flat, eco/top_eco.mk). The top's constraints
+# count each core input's budget from the mean clock arrival at the top's own
+# registers, flat timing from the mean over the slices' registers as well,
+# which lies later at SS: 917.1 against 867.0 ps on the fix stage of the top
+# rebuilt from an empty folder, where flat timing with the flow's extraction
+# missed setup by 41.0 ps on 38 endpoints from env_ready that the top's own
+# timing meets by 9.1 ps. The Vt swaps of eco_swap.tcl here judge the
+# functional core inputs' budgets TOP_FLAT_INPUT_SHIFT ps tighter
+# (flow/pcu_top/flat_inputs.tcl), in that session alone; swaps move no wire.
+TOP_FLAT_VARIANT = eco_flat
+TOP_FLAT_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_VARIANT)
+TOP_FLAT_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_VARIANT)
+TOP_FLAT_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_FLAT_VARIANT)
+TOP_FLAT_INPUT_SHIFT ?= 51
+
+$(STAGE_SETTINGS)/pcu_top_eco_flat.txt: settings-force
+	$(call stage_settings,$@,TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS \
+		TOP_FLAT_INPUT_SHIFT)
+
+$(TOP_FLAT_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat.txt
+	@test $(TOP_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	mkdir -p $(TOP_FLAT_LOGS) $(TOP_FLAT_REPORTS)
+	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
+		ECO_SPEF_SLOW=$(TOP_FIX_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_FIX_RESULTS)/6_final.spef \
+		ECO_OUT=$(TOP_FLAT_RESULTS) ECO_REPORT=$(TOP_FLAT_REPORTS)/eco.rpt \
+		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) \
+		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_LOGS)/5_eco.log 2>&1 \
+		|| { tail -n 20 $(TOP_FLAT_LOGS)/5_eco.log; exit 1; }
+	cat $(TOP_FLAT_REPORTS)/eco.rpt
+
+$(TOP_FLAT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-finish > $(TOP_WORK)/eco_flat_final.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-gds > $(TOP_WORK)/eco_flat_gds.log 2>&1
+
+$(TOP_FLAT_RESULTS)/6_final.odb $(TOP_FLAT_RESULTS)/6_final.v $(TOP_FLAT_RESULTS)/6_final.spef: \
+	$(TOP_FLAT_RESULTS)/6_final.gds ;
+
+.PHONY: top-eco-flat
+top-eco-flat: $(TOP_FLAT_RESULTS)/6_final.gds
+
+# The top that signs off is the flat swap round
+TOP_FINAL_RESULTS = $(TOP_FLAT_RESULTS)
 
 # A closing stage on the frozen top, as a variant beside the fix stage that
 # signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
