@@ -6,11 +6,11 @@ design = "designs/pcu_top.json"
 patience = 3
 
 # The flow's work areas of the top and the slice; -D judges other runs
-# The routed top that signs off is the flat swap round after its fix stage
+# The routed top that signs off is the hold trim after its flat swap round
 [vars]
 work = "build/pcu_top"
 slice = "build/pcu_slice"
-variant = "eco_flat"
+variant = "eco_trim"
 
 [files]
 synth = "$work/results/asap7/pcu_top/base/1_2_yosys.v"

@@ -224,7 +224,9 @@ top-eco-fix: $(TOP_FIX_RESULTS)/5_route.odb
 
 # The fix stage and its route attempts, for the frozen top and for its
 # kit-update ECO:
-# $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad,route_all,route_plain)
+# $(call eco_fix_stage,vars,database,parasitics,results,reports,logs,openroad,route_all,route_plain[,settings,script])
+# where a stage runs another script than eco_fix.tcl with the same route
+# attempts, its own settings go before the command
 define eco_fix_stage
 	mkdir -p $(6) $(5)
 	rm -f $(4)/5_route*.odb $(6)/5_*.log $(4)/eco_route_previous.txt
@@ -237,8 +239,8 @@ define eco_fix_stage
 		ECO_HOLD_CORNERS="$(TOP_FIX_HOLD_CORNERS)" \
 		ECO_BLOCK_SLEW=$(TOP_FIX_BLOCK_SLEW) ECO_BLOCK_GUARD=$(TOP_FIX_BLOCK_GUARD) ECO_BLOCK_CELL=$(TOP_FIX_BLOCK_CELL) \
 		ECO_MOVE_DETOUR=$(TOP_FIX_MOVE_DETOUR) ECO_MOVE_NEAR=$(TOP_FIX_MOVE_NEAR) ECO_MOVE_GUARD=$(TOP_FIX_MOVE_GUARD) \
-		ECO_ROUTE_SAMPLE=$(TOP_FIX_ROUTE_SAMPLE) \
-		$(7) flow/pcu_top/eco_fix.tcl > $(6)/5_eco.log 2>&1; \
+		ECO_ROUTE_SAMPLE=$(TOP_FIX_ROUTE_SAMPLE) $(10) \
+		$(7) $(or $(11),flow/pcu_top/eco_fix.tcl) > $(6)/5_eco.log 2>&1; \
 	status=$$?; attempt=1; log=$(6)/5_eco.log; \
 	while true; do \
 		if test $$status -eq 0; then \
@@ -333,8 +335,46 @@ $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_FLAT_RESULTS)/6_final.v $(TOP_FLAT_RESULTS
 .PHONY: top-eco-flat
 top-eco-flat: $(TOP_FLAT_RESULTS)/6_final.gds
 
-# The top that signs off is the flat swap round
-TOP_FINAL_RESULTS = $(TOP_FLAT_RESULTS)
+# Hold buffers off the paths that the flat swap round left short
+# (flow/pcu_top/hold_trim.tcl): on the rebuilt top its paths from env_ready
+# stayed 5.7 ps short at SS with the budgets as flat timing counts them, every
+# cell on them SLVT, three of them hold buffers on env_ready with 16.8 ps of
+# hold to spare at FF. A hold buffer goes while hold through it keeps
+# TOP_TRIM_HOLD_MARGIN ps beside its own delay, at most TOP_TRIM_LIMIT of
+# them; the merged nets are routed among held ones, with the fix stage's
+# route attempts.
+TOP_TRIM_VARIANT = eco_trim
+TOP_TRIM_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_TRIM_VARIANT)
+TOP_TRIM_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_TRIM_VARIANT)
+TOP_TRIM_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_TRIM_VARIANT)
+TOP_TRIM_SETUP_MARGIN ?= 2
+TOP_TRIM_HOLD_MARGIN ?= 5
+TOP_TRIM_LIMIT ?= 2
+
+$(STAGE_SETTINGS)/pcu_top_eco_trim.txt: settings-force
+	$(call stage_settings,$@,TOP_FLAT_INPUT_SHIFT TOP_TRIM_SETUP_MARGIN TOP_TRIM_HOLD_MARGIN TOP_TRIM_LIMIT \
+		TOP_FIX_ATTEMPTS TOP_ECO_MEND_ITERATIONS)
+
+$(TOP_TRIM_RESULTS)/5_route.odb: $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/hold_trim.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(call src,flow/common/held_route.tcl) \
+		$(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_trim.txt
+	@test $(TOP_FLAT_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FLAT_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FLAT_RESULTS)/6_final.spef,$(TOP_TRIM_RESULTS),$(TOP_TRIM_REPORTS),$(TOP_TRIM_LOGS),$(TOP_OPENROAD),0,0,\
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) ECO_TRIM_LIMIT=$(TOP_TRIM_LIMIT) \
+		ECO_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN),flow/pcu_top/hold_trim.tcl)
+
+$(TOP_TRIM_RESULTS)/6_final.gds: $(TOP_TRIM_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-finish > $(TOP_WORK)/eco_trim_final.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-gds > $(TOP_WORK)/eco_trim_gds.log 2>&1
+
+$(TOP_TRIM_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/6_final.v $(TOP_TRIM_RESULTS)/6_final.spef: \
+	$(TOP_TRIM_RESULTS)/6_final.gds ;
+
+.PHONY: top-eco-trim
+top-eco-trim: $(TOP_TRIM_RESULTS)/6_final.gds
+
+# The top that signs off is the hold trim's
+TOP_FINAL_RESULTS = $(TOP_TRIM_RESULTS)
 
 # A closing stage on the frozen top, as a variant beside the fix stage that
 # signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
