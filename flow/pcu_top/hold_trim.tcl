@@ -26,6 +26,7 @@ set out $::env(ECO_OUT)
 file mkdir $out [file dirname $::env(ECO_REPORT)]
 
 source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
