@@ -36,6 +36,8 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 remove_fillers
 source $::env(SET_RC_TCL)
+# The estimator is set up for the merged nets, then the extraction read over it
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set ::env(SIGNOFF_MODE) func
@@ -97,23 +99,39 @@ while {[llength $removed] < $::env(ECO_TRIM_LIMIT)} {
       utl::info FLW 940 "hold_trim: $inst kept, hold at FF $hold ps through it, its delay $delay ps"
       continue
     }
+    # The resizer's remove_buffers refuses these (RSZ-0097), so the buffer
+    # goes by hand: its loads join its input net, and it and its output net
+    # are deleted. A buffer whose output net reaches a port stays.
     set db_inst [$block findInst $inst]
     set in_net [[$db_inst findITerm A] getNet]
     set out_net [[$db_inst findITerm Y] getNet]
-    set names [list [$in_net getName] [$out_net getName]]
+    if {[llength [$out_net getBTerms]]} {
+      utl::info FLW 942 "hold_trim: $inst kept, its output drives a port"
+      continue
+    }
     foreach net [list $in_net $out_net] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    remove_buffers $inst
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        dict set routed $name 1
-        est::estimate_parasitic_net [sta::find_net $name]
+    set loads {}
+    foreach term [$out_net getITerms] {
+      if {[$term getInst] ne $db_inst} {
+        lappend loads $term
       }
     }
+    foreach term $loads {
+      $term disconnect
+      $term connect $in_net
+    }
+    odb::dbInst_destroy $db_inst
+    odb::dbNet_destroy $out_net
+    if {[$block findInst $inst] ne "NULL"} {
+      puts "ERROR: $inst is still in the design"
+      exit 1
+    }
+    dict set routed [$in_net getName] 1
+    est::estimate_parasitic_net [sta::find_net [$in_net getName]]
     utl::info FLW 941 "hold_trim: $inst ($cell) removed from a path $slack ps short at SS, hold at FF $hold ps through it, its delay $delay ps"
     lappend removed $inst
     set trimmed $inst
