@@ -6,11 +6,11 @@ design = "designs/pcu_top.json"
 patience = 3
 
 # The flow's work areas of the top and the slice; -D judges other runs
-# The routed top that signs off is the hold trim after its flat swap round
+# The routed top that signs off is its last ECO stage, the slice-input repeaters
 [vars]
 work = "build/pcu_top"
 slice = "build/pcu_slice"
-variant = "eco_trim"
+variant = "eco_block"
 
 [files]
 synth = "$work/results/asap7/pcu_top/base/1_2_yosys.v"

@@ -373,8 +373,49 @@ $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/6_final.v $(TOP_TRIM_RESULTS
 .PHONY: top-eco-trim
 top-eco-trim: $(TOP_TRIM_RESULTS)/6_final.gds
 
-# The top that signs off is the hold trim's
-TOP_FINAL_RESULTS = $(TOP_TRIM_RESULTS)
+# Repeaters at slice inputs with slow edges, the fix stage's ECO_BLOCK_* on
+# the hold trim's route, as the kit-update ECO's closing stage gives them. On
+# the rebuilt top, flat timing with the flow's extraction after the hold trim
+# missed setup at SS by 30.0 ps on one endpoint, slice 0's reset register
+# behind its rst_n pin, which the top's own timing meets by 46.1 ps through
+# the slice's model: the pin sees 261.5 ps of slew at the end of a 34.7 fF
+# net. A slice input over TOP_BLOCK_SLEW ps at SS with under
+# TOP_BLOCK_GUARD ps of setup in the top's view gets a repeater; the stage's
+# other fixes run with the fix stage's targets, and its nets are routed among
+# held ones, a marker counting only where a check centred on it finds it again.
+TOP_BLOCK_VARIANT = eco_block
+TOP_BLOCK_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_BLOCK_VARIANT)
+TOP_BLOCK_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_BLOCK_VARIANT)
+TOP_BLOCK_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_BLOCK_VARIANT)
+TOP_BLOCK_SLEW ?= 250
+TOP_BLOCK_GUARD ?= 60
+
+$(TOP_BLOCK_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_block.txt: private TOP_FIX_BLOCK_SLEW = $(TOP_BLOCK_SLEW)
+$(TOP_BLOCK_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_block.txt: private TOP_FIX_BLOCK_GUARD = $(TOP_BLOCK_GUARD)
+$(TOP_BLOCK_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_block.txt: private TOP_FIX_ATTEMPTS = 10
+$(TOP_BLOCK_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_block.txt: private TOP_FIX_CHECK_RECHECK = 2
+
+$(STAGE_SETTINGS)/pcu_top_eco_block.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
+
+$(TOP_BLOCK_RESULTS)/5_route.odb: $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
+		$(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_block.txt
+	@test $(TOP_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_TRIM_RESULTS)/6_final.spef,$(TOP_BLOCK_RESULTS),$(TOP_BLOCK_REPORTS),$(TOP_BLOCK_LOGS),$(TOP_OPENROAD),0,0)
+
+$(TOP_BLOCK_RESULTS)/6_final.gds: $(TOP_BLOCK_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-finish > $(TOP_WORK)/eco_block_final.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-gds > $(TOP_WORK)/eco_block_gds.log 2>&1
+
+$(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESULTS)/6_final.spef: \
+	$(TOP_BLOCK_RESULTS)/6_final.gds ;
+
+.PHONY: top-eco-block
+top-eco-block: $(TOP_BLOCK_RESULTS)/6_final.gds
+
+# The top that signs off is the slice-input repeaters'
+TOP_FINAL_RESULTS = $(TOP_BLOCK_RESULTS)
 
 # A closing stage on the frozen top, as a variant beside the fix stage that
 # signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
