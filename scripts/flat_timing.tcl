@@ -403,6 +403,14 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $run/hold_paths.rpt
 
+# A level's own use of the timed session, such as the ECO candidates that
+# flow/pcu_top/flat_swaps.tcl lists; a failure there fails the session
+if {[info exists ::env(FLAT_AFTER_TCL)] && $::env(FLAT_AFTER_TCL) ne ""} {
+  if {[catch {source $::env(FLAT_AFTER_TCL)} message]} {
+    fail "$::env(FLAT_AFTER_TCL): $message"
+  }
+}
+
 # Result
 set verdict met
 if {$setup_wns < 0 || $hold_wns < 0} {

@@ -6,11 +6,11 @@ design = "designs/pcu_top.json"
 patience = 3
 
 # The flow's work areas of the top and the slice; -D judges other runs
-# The routed top that signs off is its last ECO stage, the slice-input repeaters
+# The routed top that signs off is its last ECO stage, the flat timing swap round
 [vars]
 work = "build/pcu_top"
 slice = "build/pcu_slice"
-variant = "eco_block"
+variant = "eco_flat_swap"
 
 [files]
 synth = "$work/results/asap7/pcu_top/base/1_2_yosys.v"

@@ -10,7 +10,7 @@ patience = 3
 # -D frozen=... names the work area of the frozen top that the ECO started from
 [vars]
 frozen = "build/pcu_top"
-frozen_variant = "eco_block"
+frozen_variant = "eco_flat_swap"
 work = "build/pcu_top_kit_eco"
 variant = "kit_eco_flat"
 slice = "build/pcu_slice_kit_eco"

@@ -414,8 +414,84 @@ $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESU
 .PHONY: top-eco-block
 top-eco-block: $(TOP_BLOCK_RESULTS)/6_final.gds
 
-# The top that signs off is the slice-input repeaters'
-TOP_FINAL_RESULTS = $(TOP_BLOCK_RESULTS)
+# Vt swaps that flat timing asks for. The top's own timing reads the slices
+# through their models; flat timing, with the slices as netlists, still
+# missed on the slice-input repeaters' route of the rebuilt top (flow's
+# extraction): setup at SS by 12.8 ps into slice 0's reset register and hold
+# at FF by up to 8.8 ps on 12 endpoints into slice 5's input registers, both
+# met in the top's view. Here flat timing itself (scripts/flat_timing.tcl with
+# the flow's extraction of both levels) lists the top's own cells on its
+# paths short of TOP_FLAT_SWAP_SETUP_MARGIN at SS and of
+# TOP_FLAT_SWAP_HOLD_MARGIN at FF (flow/pcu_top/flat_swaps.tcl), and a swap
+# round makes those swaps where the top's own timing keeps the other check's
+# margin (flow/pcu_top/flat_swaps_apply.tcl). Swaps move no wire.
+TOP_FLAT_SWAP_VARIANT = eco_flat_swap
+TOP_FLAT_SWAP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
+TOP_FLAT_SWAP_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
+TOP_FLAT_SWAP_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
+TOP_FLAT_SWAP_SETUP_MARGIN ?= 3
+TOP_FLAT_SWAP_HOLD_MARGIN ?= 3
+TOP_FLAT_SWAP_THREADS ?= 4
+TOP_FLAT_SWAP_RUNS = SS_func FF_func FF_shift
+TOP_FLAT_SWAP_LISTS = $(foreach run,$(TOP_FLAT_SWAP_RUNS),$(TOP_FLAT_SWAP_REPORTS)/flat/$(run)/flat_swaps.txt)
+
+$(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt: settings-force
+	$(call stage_settings,$@,TOP_FLAT_SWAP_SETUP_MARGIN TOP_FLAT_SWAP_HOLD_MARGIN TOP_FLAT_SWAP_RUNS \
+		TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS)
+
+# The flat sessions, each of which misses by design: what counts is the list
+# that each writes before its verdict
+$(TOP_FLAT_SWAP_LISTS) &: $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESULTS)/6_final.spef \
+		$(SLICE_FINAL_RESULTS)/6_final.v $(SLICE_FINAL_RESULTS)/6_final.spef $(call src,$(TOP_SDC)) \
+		$(call src,scripts/flat_timing.tcl) $(call src,flow/pcu_top/flat_swaps.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
+	rm -rf $(TOP_FLAT_SWAP_REPORTS)/flat
+	mkdir -p $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics \
+		$(TOP_FLAT_SWAP_REPORTS)/flat/slice/layout $(TOP_FLAT_SWAP_REPORTS)/flat/slice/parasitics
+	ln -s $(abspath $(TOP_BLOCK_RESULTS)/6_final.v) $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout/final.v
+	ln -s $(abspath $(SLICE_FINAL_RESULTS)/6_final.v) $(TOP_FLAT_SWAP_REPORTS)/flat/slice/layout/final.v
+	for corner in SS FF; do \
+		ln -s $(abspath $(TOP_BLOCK_RESULTS)/6_final.spef) $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics/$$corner.spef; \
+		ln -s $(abspath $(SLICE_FINAL_RESULTS)/6_final.spef) $(TOP_FLAT_SWAP_REPORTS)/flat/slice/parasitics/$$corner.spef; \
+	done
+	for run in $(TOP_FLAT_SWAP_RUNS); do \
+		FLAT_CORNER=$${run%_*} FLAT_MODE=$${run#*_} FLAT_OUT=$(TOP_FLAT_SWAP_REPORTS)/flat \
+			FLAT_TOP_DIR=$(TOP_FLAT_SWAP_REPORTS)/flat/top FLAT_SLICE_DIR=$(TOP_FLAT_SWAP_REPORTS)/flat/slice FLAT_SDC=$(TOP_SDC) \
+			FLAT_AFTER_TCL=flow/pcu_top/flat_swaps.tcl FLAT_SWAP_SETUP_MARGIN=$(TOP_FLAT_SWAP_SETUP_MARGIN) \
+			FLAT_SWAP_HOLD_MARGIN=$(TOP_FLAT_SWAP_HOLD_MARGIN) FLAT_PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+			FLAT_THREADS=$(TOP_FLAT_SWAP_THREADS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_CUT_FROM="$(FLAT_CUT_FROM)" \
+			sta -no_init -exit -threads $(TOP_FLAT_SWAP_THREADS) scripts/flat_timing.tcl > $(TOP_FLAT_SWAP_REPORTS)/flat/$$run.log 2>&1; \
+		grep "^FLAT-TIMING" $(TOP_FLAT_SWAP_REPORTS)/flat/$$run.log; \
+		test -f $(TOP_FLAT_SWAP_REPORTS)/flat/$$run/flat_swaps.txt \
+			|| { echo "the flat session $$run wrote no list of swaps, see $(TOP_FLAT_SWAP_REPORTS)/flat/$$run.log"; exit 1; }; \
+	done
+
+$(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_LISTS) $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_swaps_apply.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
+	@test $(TOP_BLOCK_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_BLOCK_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	mkdir -p $(TOP_FLAT_SWAP_LOGS) $(TOP_FLAT_SWAP_REPORTS)
+	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
+		ECO_SPEF_SLOW=$(TOP_BLOCK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_BLOCK_RESULTS)/6_final.spef \
+		ECO_OUT=$(TOP_FLAT_SWAP_RESULTS) ECO_REPORT=$(TOP_FLAT_SWAP_REPORTS)/eco.rpt \
+		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
+		ECO_EDITS_TCL=flow/pcu_top/flat_swaps_apply.tcl ECO_FLAT_SWAPS="$(TOP_FLAT_SWAP_LISTS)" \
+		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_SWAP_LOGS)/5_eco.log 2>&1 \
+		|| { tail -n 20 $(TOP_FLAT_SWAP_LOGS)/5_eco.log; exit 1; }
+	grep "FLW-094[4-6]" $(TOP_FLAT_SWAP_LOGS)/5_eco.log
+	cat $(TOP_FLAT_SWAP_REPORTS)/eco.rpt
+
+$(TOP_FLAT_SWAP_RESULTS)/6_final.gds: $(TOP_FLAT_SWAP_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-finish > $(TOP_WORK)/eco_flat_swap_final.log 2>&1
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-gds > $(TOP_WORK)/eco_flat_swap_gds.log 2>&1
+
+$(TOP_FLAT_SWAP_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_RESULTS)/6_final.v $(TOP_FLAT_SWAP_RESULTS)/6_final.spef: \
+	$(TOP_FLAT_SWAP_RESULTS)/6_final.gds ;
+
+.PHONY: top-eco-flat-swap
+top-eco-flat-swap: $(TOP_FLAT_SWAP_RESULTS)/6_final.gds
+
+# The top that signs off is the flat timing's swap round
+TOP_FINAL_RESULTS = $(TOP_FLAT_SWAP_RESULTS)
 
 # A closing stage on the frozen top, as a variant beside the fix stage that
 # signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
