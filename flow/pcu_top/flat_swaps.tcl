@@ -12,7 +12,8 @@
 #   FLAT_SWAP_SETUP_MARGIN ps are listed for their SLVT twins;
 # * hold (FF): the top's own SLVT and LVT cells on each path short of
 #   FLAT_SWAP_HOLD_MARGIN ps are listed for the twin one Vt slower.
-# Cells inside a slice, registers and clock gates are left out. The list goes
+# Cells inside a slice, registers, clock gates and the launching clock's
+# tree are left out. The list goes
 # to $run/flat_swaps.txt; flow/pcu_top/flat_swaps_apply.tcl makes the swaps
 # on the top's database where the top's own timing keeps the other check's
 # margin.
@@ -30,15 +31,24 @@ set listed [dict create]
 set ends [find_timing_paths -path_delay $check -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
 foreach end $ends {
   set slack [format %.1f [expr {[$end slack] * 1e12}]]
+  # The pins run from the endpoint back to the start point and on through the
+  # launching clock's tree, which is left alone: the walk stops at the
+  # launching register
+  set first 1
   foreach pin [[$end path] pins] {
-    if {![$pin is_driver] || [$pin is_top_level_port]} continue
+    if {$first} {
+      set first 0
+      continue
+    }
+    if {[$pin is_top_level_port]} break
     set inst [$pin instance]
-    set name [get_full_name $inst]
-    if {[string match {g_slice\[*} $name]} continue
     set cell [$inst liberty_cell]
     if {$cell eq "NULL" || $cell eq ""} continue
     set master [get_name $cell]
-    if {[string match {*DF*} $master] || [string match {*ICG*} $master] || [string match {*DLL*} $master]} continue
+    if {[regexp {DF|DLL|ICG} $master]} break
+    if {![$pin is_driver]} continue
+    set name [get_full_name $inst]
+    if {[string match {g_slice\[*} $name]} continue
     if {![regexp {^(.*_ASAP7_75t)(_SL|_L|_R)$} $master -> base vt]} continue
     if {![dict exists $steps $vt]} continue
     set twin $base[dict get $steps $vt]
