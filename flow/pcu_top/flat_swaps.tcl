@@ -11,9 +11,10 @@
 # * setup (SS): the top's own LVT and RVT cells on each path short of
 #   FLAT_SWAP_SETUP_MARGIN ps are listed for their SLVT twins;
 # * hold (FF): the top's own SLVT and LVT cells on each path short of
-#   FLAT_SWAP_HOLD_MARGIN ps are listed for the twin one Vt slower.
-# Cells inside a slice, registers, clock gates and the launching clock's
-# tree are left out. The list goes
+#   FLAT_SWAP_HOLD_MARGIN ps, the launching register among them, are listed
+#   for their RVT twins.
+# Cells inside a slice, clock gates, the launching clock's tree and, for
+# setup, registers are left out. The list goes
 # to $run/flat_swaps.txt; flow/pcu_top/flat_swaps_apply.tcl makes the swaps
 # on the top's database where the top's own timing keeps the other check's
 # margin.
@@ -25,7 +26,7 @@ foreach var {FLAT_SWAP_SETUP_MARGIN FLAT_SWAP_HOLD_MARGIN} {
 }
 set check [dict get {SS max FF min} $corner]
 set margin [expr {$check eq "max" ? $::env(FLAT_SWAP_SETUP_MARGIN) : $::env(FLAT_SWAP_HOLD_MARGIN)}]
-set steps [expr {$check eq "max" ? {_L _SL _R _SL} : {_SL _L _L _R}}]
+set steps [expr {$check eq "max" ? {_L _SL _R _SL} : {_SL _R _L _R}}]
 
 set listed [dict create]
 set ends [find_timing_paths -path_delay $check -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
@@ -45,7 +46,15 @@ foreach end $ends {
     set cell [$inst liberty_cell]
     if {$cell eq "NULL" || $cell eq ""} continue
     set master [get_name $cell]
-    if {[regexp {DF|DLL|ICG} $master]} break
+    if {[regexp {DF|DLL|ICG} $master]} {
+      # For hold, the launching register itself may go to RVT (its clock
+      # pin's arc); the walk ends there
+      if {$check eq "min" && [$pin is_driver] && ![string match {g_slice\[*} [get_full_name $inst]]
+          && [regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> base vt] && ![dict exists $listed [get_full_name $inst]]} {
+        dict set listed [get_full_name $inst] [list $master ${base}_R $slack]
+      }
+      break
+    }
     if {![$pin is_driver]} continue
     set name [get_full_name $inst]
     if {[string match {g_slice\[*} $name]} continue
