@@ -103,9 +103,11 @@ because the model would otherwise count the driver's delay into every input arc,
 and the parent times its own drivers. The abstract and the pin order are written
 in the SS session (``flow/common/write_abstract.tcl``).
 
-The frozen views were written from the signed-off slice and the top that
-signed off, the fix stage of the fifth top route (``build/pcu_top_v5``,
-variant ``eco_fix``). The slice's Liberty views, abstract and pin order are
+The frozen views are written from the signed-off slice and the top that
+signs off, the last ECO stage of the top that the make files build from an
+empty folder (variant ``eco_flat_swap``, ``runs/top_rebuild.rst``). Release
+1.1's frozen views came from an earlier top that the make files no longer
+build (``build/pcu_top_v5``, variant ``eco_fix``). The slice's Liberty views, abstract and pin order are
 identical to those that the top's flow read (``build/pcu_slice/views``). A
 read-back of the hand-off netlist, SPEF, SS Liberty and ``func`` SDC was made
 on an earlier route of the top (setup +7.8 ps for the slice and -71.3 ps for

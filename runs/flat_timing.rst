@@ -476,3 +476,31 @@ route clean and on the flow's extraction, not sign-off's, and the other
 corner and mode were not run. Three attempts (the routing ECO, the fix stage
 and this closing stage) have not closed flat timing at freeze; the miss
 stays open at -41.1 ps on the top that signs off, with its cause as above.
+
+The top rebuilt from an empty folder
+====================================
+
+The committed make files do not build the top above (``runs/top_rebuild.rst``).
+The top that they build from an empty folder, closed by four more stages after
+its fix stage, the last of them a swap round that flat timing drives, passes
+flat timing at freeze. ``make flat-timing FLAT_THREADS=3`` in that checkout
+(commit 3e5dc62; sign-off's netlist and extraction of the flat swap round in
+``build/signoff/top``, the signed-off slice in ``build/signoff/slice``), in
+``build/flat``:
+
+.. code-block:: text
+
+   SS     func        8.5          0.0         0      26.4          0.0         0  met
+   SS     shift     465.6          0.0         0      26.4          0.0         0  met
+   FF     func      167.7          0.0         0       0.4          0.0         0  met
+   FF     shift     728.4          0.0         0       0.4          0.0         0  met
+   FLAT-TIMING PASS
+
+The figures equal those with the flow's own extraction, to the tenth of a
+picosecond. The worst setup path at SS is a capture-bus input,
+``cap_in[32]`` into ``u_capture_west/q[32]``; the worst hold path at FF runs
+from ``u_fanout_north/row_sample[27]`` into slice 5's input registers, 0.4 ps
+clear.
+The typical corner was not run. The attempts at the kept top's miss above
+(the routing ECO, its fix stage and ``make top-eco-close``) stay recorded as
+they were; they were not repeated on the rebuilt top.

@@ -513,3 +513,26 @@ estimates. Records of the runs that decided something are beside this table.
      - sign-off routing 0 markers
      - -
      - ``clean_checkout_signoff.rst``
+   * - top rebuilt from an empty build folder: routing ECO, swap ECO, fix
+       stage, ``eco_flat``, ``eco_trim``, ``eco_block``, ``eco_flat_swap``
+     - 3e5dc62
+     - top
+     - GDS and whole sign-off with ``--record`` (SIGNOFF PASS, 29 checks)
+     - +57.3
+     - 0
+     - +4.9 (FF)
+     - -
+     - deck passes, routing 0 markers
+     - 295,281
+     - ``top_rebuild.rst``
+   * - flat timing at freeze, rebuilt top
+     - 3e5dc62
+     - slice and top
+     - ``make flat-timing`` on both sign-offs: PASS in both modes at SS and FF
+     - +8.5
+     - 0
+     - +0.4 (FF)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``, ``top_rebuild.rst``

@@ -30,19 +30,19 @@ pcu_top,bench_latency_cycles,46
 pcu_top,bench_output_msps,640
 pcu_top,bench_traffic_end_ns,45517
 pcu_top,bench_traffic_start_ns,26643
-pcu_top,cell_area_um2,1699.96
+pcu_top,cell_area_um2,1428.59
 pcu_top,core_area_um2,294012
 pcu_top,die_area_um2,295281
 pcu_top,excepted_endpoints,698
 pcu_top,exceptions,13
-pcu_top,hold_slack_ns,0.002337
+pcu_top,hold_slack_ns,0.004886
 pcu_top,max_delays_ns,11
 pcu_top,period_ns,1
-pcu_top,power_mw,484.256
-pcu_top,setup_slack_ns,0.006928
+pcu_top,power_mw,483.013
+pcu_top,setup_slack_ns,0.057319
 pcu_top,synth_cells,4786
 pcu_top,timed_endpoints,7560
-pcu_top,wire_length_um,458314
+pcu_top,wire_length_um,397110
 pcu_top_eco,bench_cycles,45916
 pcu_top_eco,bench_latency_cycles,46
 pcu_top_eco,bench_output_msps,640

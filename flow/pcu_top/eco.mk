@@ -493,18 +493,18 @@ top-eco-flat-swap: $(TOP_FLAT_SWAP_RESULTS)/6_final.gds
 # The top that signs off is the flat timing's swap round
 TOP_FINAL_RESULTS = $(TOP_FLAT_SWAP_RESULTS)
 
-# A closing stage on the frozen top, as a variant beside the fix stage that
-# signs off: the kit-update ECO's closing stage (eco/top_eco.mk) with the
-# same settings, on the frozen kit. Flat timing at freeze misses setup at SS
-# in func by 41.1 ps on 54 paths from env_ready through the gather's
-# load-enable buffers, which stand 47 um from their driver and loads since
-# placement; after the kit update this stage mended the same paths. The
-# kit-update ECO starts from the fix stage, so this variant is not the
-# frozen top that the ECO and the hand-off views take (TOP_FINAL_RESULTS).
-# It does not route clean: after its 9 slice-input repeaters and 2 moved
-# buffers, the first attempt's router left 1 violation and the fresh checks
-# after the nine others 7, 4, 1, 3, 21, 17, 16, 28 and 8 markers on routed
-# nets (runs/flat_timing.rst).
+# A closing stage on the fix stage, as a variant beside the stages that sign
+# off: the kit-update ECO's closing stage (eco/top_eco.mk) with the same
+# settings, on the frozen kit. It was run on the kept top of release 1.1,
+# whose flat timing at freeze missed setup at SS in func by 41.1 ps on 54
+# paths from env_ready through the gather's load-enable buffers, which stood
+# 47 um from their driver and loads since placement. It did not route clean:
+# after its 9 slice-input repeaters and 2 moved buffers, the first attempt's
+# router left 1 violation and the fresh checks after the nine others 7, 4, 1,
+# 3, 21, 17, 16, 28 and 8 markers on routed nets (runs/flat_timing.rst). The
+# top that the make files now build closes flat timing by the four stages
+# above instead; neither the hand-off views nor the kit-update ECO take this
+# variant.
 TOP_CLOSE_VARIANT = eco_close
 TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_CLOSE_VARIANT)
 TOP_CLOSE_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_CLOSE_VARIANT)

@@ -1,0 +1,225 @@
+=========================================================
+Top rebuilt from an empty build folder, closed at freeze
+=========================================================
+
+The top that signed off up to release 1.1 was not what the committed make
+files build: its placement is older than later commits to its placement hooks
+and constraints (``runs/clean_checkout_signoff.rst``). A second checkout
+(``/work/rebuild``, its ``build/`` a link to an empty folder,
+``/var/cache/pcu-rebuild``) had run ``make signoff`` from commit b5bb7c5: the
+slice came out byte for byte equal to the kept one, and the top's flow, at
+the make files' four threads, routed a new layout with no violation
+(22,038 components after placement against the kept 23,316). This record
+covers that top from its routing ECO on, in the same checkout brought up to
+each commit named below. Every ECO stage of the top here ran at eight threads
+(``make TOP_THREADS=8 ...``; the thread count is not among a stage's
+settings). Timing figures marked "flow view" are the stages' own reports: the
+top's constraints, the slices by their timing views and the flow's extraction.
+
+Routing ECO: a split by name
+============================
+
+The routing ECO shares the gather's widest load-enable net among three copies
+of its driver. It named that driver, ``u_gather/place7675``, a buffer that
+placement's repair creates and names. In the rebuilt layout that name is a
+one-load buffer on another net, and the first run (commit b5bb7c5, stopped at
+the end of the previous session) logged::
+
+   [INFO FLW-0957] eco_route: 1 loads of u_gather/place7675 shared among 1 copies
+
+Commit 88fd595 names the synthesized gate instead (``TOP_ECO_SPLIT =
+u_gather/_563_ 3``, the load enable's OR5 from ``env_ready``) and finds the
+widest buffer net in its fan-out by query. On the kept top's base that is
+again ``place7675`` (60 loads), so the kept ECO's choice stands; on the
+rebuilt one it is ``place7497``::
+
+   [INFO FLW-0957] eco_route: 63 loads of u_gather/place7497 shared among 3 copies
+
+The stage (``make TOP_THREADS=8 top-eco-fix-final`` at 88fd595, 03:33 to
+04:49 UTC on 28 December) then
+routed every net again in one attempt, 64 minutes of detailed routing::
+
+   func, SS and FF, flow parasitics for unchanged nets and placement estimates for the others
+                                          before bus chains   repaired
+   setup worst slack at slow (ps)            2.6       10.7       10.7
+   hold worst slack at fast (ps)            -8.9       -8.0        5.3
+   slew violations                            69         29          0
+   capture bus: 399 repeaters removed, 817 buffers placed along the channel
+   drivers upsized for slew: 86, split buffers: 3
+   cells added 898, removed 399, moved or resized 86, nets changed 1403, nets routed 10609
+
+The swap ECO swapped 91 cells (setup +3.3 to +8.7 ps, hold -13.8 to +4.9 ps,
+flow view), and the fix stage added 21 slew repeaters and routed their 42
+nets among held ones in three attempts (setup +10.2 ps, hold +4.9 ps).
+
+Flat timing after the fix stage
+===============================
+
+Flat timing, with the flow's extraction of both levels standing for both
+corners (``make flat-timing`` on a folder of links to the fix stage's
+``6_final.v`` and ``6_final.spef``; the signed-off slice), missed in two
+places:
+
+.. code-block:: text
+
+   SS     func      -41.0       -886.8        38      26.4          0.0         0  violated
+   SS     shift     465.6          0.0         0      26.4          0.0         0  met
+   FF     func      146.9          0.0         0      -8.8        -51.6        12  violated
+   FF     shift     728.4          0.0         0      -8.8        -51.6        12  violated
+
+Setup at SS failed on the paths from ``env_ready`` through the gather's load
+enable, as on the kept top, although here the load-enable buffers stand by
+their driver (``place7500`` at 403, 377 um for 52 loads). The cause is the
+input budget's reference: the same path read in the top's own session starts
+its 500 ps budget at 867.0 ps, the mean clock arrival at the top's registers,
+and meets by 9.1 ps; flat timing starts it at 917.1 ps, the mean over the
+slices' registers as well, and misses by 41.0 ps:
+
+.. code-block:: text
+
+     917.1 1417.1 ^ input external delay
+      21.7 1441.1 ^ input287/Y (BUFx2_ASAP7_75t_L)
+      27.4 1468.5 ^ u_gather/hold10379/Y (BUFx2_ASAP7_75t_R)
+      26.0 1494.5 ^ u_gather/hold10443/Y (BUFx2_ASAP7_75t_R)
+      30.4 1524.9 ^ u_gather/hold10573/Y (BUFx2_ASAP7_75t_R)
+      59.7 1601.9 v u_gather/_563_/Y (OR5x2_ASAP7_75t_SL)
+      39.4 1668.8 v u_gather/place7500/Y (BUFx12f_ASAP7_75t_SL)
+      26.7 1752.7 ^ u_gather/_924_/Y (OA211x2_ASAP7_75t_SL)
+     767.3 1767.3   clock network delay (propagated)
+     -41.0   slack (VIOLATED)
+
+Hold at FF failed on 12 endpoints, the input registers of slice 5
+(``in_sample_q``) behind ``u_fanout_north/row_sample``, which the top's own
+timing meets through the slice's model.
+
+Four stages after the fix stage
+===============================
+
+Each is a make stage on the route before it, with its own settings file
+(``build/settings``), as a flow variant in ``flow/pcu_top/eco.mk``.
+
+1. Flat swap round (``eco_flat``, commit 3f56d75; the kit-update ECO ends
+   with the same kind): Vt swaps with the core inputs' budgets 51 ps tighter
+   (the 50.1 ps between the two references, rounded up). It made the four
+   non-SLVT cells of the worst path SLVT, ``input287`` and the three hold
+   buffers on ``env_ready``, and left the paths 5.7 ps short in that view.
+2. Hold trim (``eco_trim``, ``flow/pcu_top/hold_trim.tcl``, commits a990a25
+   to 2a92e81): a hold buffer on a path still short goes, where hold through
+   it at FF keeps 5 ps beside its own delay. The first run stopped on an
+   undefined corner (STA-0102). In the second the resizer refused the removal
+   (``RSZ-0097 ... cannot be removed``) while the script reported it removed,
+   and that run was stopped before its route was used; the script now removes
+   the buffer by hand and fails if it stays. The third::
+
+      [INFO FLW-0941] hold_trim: u_gather/hold10379 (BUFx2_ASAP7_75t_SL) removed from a path -5.700 ps short at SS, hold at FF 15.685 ps through it, its delay 9.549 ps
+      setup worst slack at slow (ps)           -5.7        7.8
+      hold worst slack at fast (ps)             4.9        4.9
+
+   Its one merged net routed clean in one attempt. Flat timing then moved
+   its worst setup path to slice 0's reset register, 30.0 ps short: slice
+   0's ``rst_n`` sees 261.5 ps of slew at SS at the end of a 34.7 fF net,
+   and the top's view, through the slice's model, meets it by 46.1 ps.
+3. Slice-input repeaters (``eco_block``, commit d9ad2e0): the fix stage's
+   block repeaters for slice inputs over 250 ps of slew with under 60 ps of
+   setup in the top's view. It found that one input, added its repeater and
+   a slew repeater, and routed four nets clean in one attempt. Flat timing:
+   setup -12.8 ps at SS on the same register, hold -8.8 ps at FF on the same
+   12 endpoints.
+4. Flat timing's own swap round (``eco_flat_swap``, commits 1927171 to
+   3e5dc62): flat sessions at SS in ``func`` and at FF in ``func`` and
+   ``shift`` (``scripts/flat_timing.tcl`` with a hook that runs
+   ``flow/pcu_top/flat_swaps.tcl``) list the top's own cells on every path
+   short of 3 ps, from the endpoint back to the launching register: LVT and
+   RVT cells for their SLVT twins at SS, SLVT and LVT cells and the launching
+   register for RVT at FF. ``flow/pcu_top/flat_swaps_apply.tcl`` then makes
+   each swap where the top's own timing keeps the other check's margin (hold
+   2 ps at FF for a setup swap, setup 2 ps at SS for a hold swap). The first
+   version also listed the launching clock's tree (18 cells for one path,
+   ``clktrunk_root`` among them) and was stopped before its swaps; the walk
+   now ends at the launching register. The second listed one Vt step for
+   hold, an SLVT inverter to LVT on each of the paths into slice 5, too
+   little for 8.8 ps, and was stopped before its swaps as well; hold swaps
+   now go to RVT and take the launching register along::
+
+      FLAT-TIMING NOTE SS func: 1 paths short of 3 ps, 4 top cells listed for swaps
+      FLAT-TIMING NOTE FF func: 17 paths short of 3 ps, 34 top cells listed for swaps
+      [INFO FLW-0946] flat_swaps: for setup 4 swapped, 0 undone; for hold 34 swapped, 0 undone
+
+Flat timing of that last stage, with the flow's extraction as above:
+
+.. code-block:: text
+
+   SS     func        8.5          0.0         0      26.4          0.0         0  met
+   SS     shift     465.6          0.0         0      26.4          0.0         0  met
+   FF     func      167.7          0.0         0       0.4          0.0         0  met
+   FF     shift     728.4          0.0         0       0.4          0.0         0  met
+
+So flat timing at freeze passes on the rebuilt top with the flow's
+extraction, hold at FF by 0.4 ps. The figures with sign-off's extraction
+follow below. The flat swap round is the top that signs off
+(``TOP_FINAL_RESULTS``, the ``variant`` of ``signoff/pcu_top.toml``) and the
+start of its kit-update ECO (``frozen_variant`` of
+``signoff/pcu_top_eco.toml``).
+
+An early sign-off read of the slice-input repeaters' route
+(``signoff run signoff/pcu_top.toml -j 6 --out build/signoff/top_block``)
+passed every check it reached, the timing checks, clocks, power, gate
+simulation, LVS, routing and IR drop among them; it was stopped during the
+deck, to free its threads for the sign-off of the last stage.
+
+Sign-off of the rebuilt top
+===========================
+
+``make signoff-top SIGNOFF_RECORD=--record`` in that checkout (commit
+3e5dc62, ``build/signoff/top``, 08:37 after 80 minutes at eight threads, the
+deck 61 of them)::
+
+   SIGNOFF PASS pcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rebuilt top (eco_flat_swap)
+     - kept top of release 1.1 (eco_fix, ``top_v7``)
+   * - setup at SS, func
+     - +57.3 ps (``cap_in[32]``)
+     - +6.9 ps
+   * - hold at FF, func and shift
+     - +4.9 ps
+     - +2.3 ps
+   * - setup at SS, shift
+     - +465.6 ps
+     - +410.4 ps
+   * - port registers, SS, TT, FF
+     - 11.0, 7.9, 14.1 ps
+     - 13.9, 10.1, 16.3 ps
+   * - clock slew at TT
+     - 21.0 ps
+     - 26.0 ps
+   * - signal slew at SS
+     - 0 pins over, worst 314.7 ps
+     - 0 pins over, worst 314.9 ps
+   * - static drop, VDD and VSS
+     - 1.61%, 1.50%
+     - 1.61%, 1.50%
+   * - power in the workload, TT
+     - 483.0 mW (estimate)
+     - 484.3 mW (estimate)
+   * - cell area (top's own), wire length
+     - 1,428.6 um2, 397,110 um
+     - 1,700.0 um2, 458,314 um
+   * - routing, LVS, deck
+     - 0 markers, passes, no class beyond the stock ones
+     - the same
+
+``--record`` wrote these figures to ``runs/signoff.csv`` in place of the kept
+top's. The flat timing above used this run's netlist and extraction. The
+frozen hand-off views were written again from this top (``make
+views-frozen``). Its kit-update ECO (``make top-kit-eco``, eight stages,
+``eco/top_eco.mk``) was started on it at six threads: its first stage found
+no banned instance (the kept top had 29 SLVT flops), swapped 11 drivers for
+slew, and its second stage, a route of every net, was running when this
+record was written. So after the kit update the make files' top is not yet
+closed or signed off; the kit-update sign-off on record is that of the kept
+top (``runs/top_kit_eco.rst``).

@@ -11,9 +11,10 @@ input, loads the coefficients, gathers the results and holds the register port.
 
 ![routed top](doc/images/pcu_top_routed.png)
 
-The routed top (768.48 x 384.24 um, fifth route with its routing ECO, which
-routes every net again, its swap ECO and its fix stage, flow of commit
-12573a0): eight slices in two rows of four, with the
+The routed top (768.48 x 384.24 um), as the make files of commit 3e5dc62
+build it from an empty folder: its flow, routing ECO, swap ECO, fix stage
+and four stages that close flat timing (`runs/top_rebuild.rst`). Eight slices
+in two rows of four, with the
 top's own registers, clock trunk and repair buffers in the 12 um channels and
 10 um strips between them, the capture bus along the middle channel, and its
 long nets on M6 and M7 over the slices. The slice below (177 x 177 um, flow of
@@ -45,21 +46,32 @@ the kit update that was not signed off (two pins over the slew limit at SS)
 and missed flat timing by 62.3 ps. Release 1.1 adds two stages to the top's
 kit-update ECO that close both (`runs/top_kit_eco.rst`).
 
+Since release 1.1 no release has been declared. Release 1.1's top was not
+what its make files build from an empty folder; the top that they build now
+(commit 3e5dc62, `runs/top_rebuild.rst`) signs off at freeze (SIGNOFF PASS,
+29 checks) and passes flat timing at freeze, but its kit-update ECO has not
+been closed or signed off. So at freeze the design is signed off at both
+levels and closed in flat timing; after the kit update the slice is signed
+off and the make files' top is not.
+
 ## Targets and results
 
 Figures that rest on the SRAMs' typical-only timing views are estimates; that
 covers every path into or out of an SRAM and the SRAMs' share of the power.
 Both levels are signed off at freeze: `signoff run` judged the line slice's
-routed and ECO'd layout whole (SIGNOFF PASS, 28 checks) and the top's fifth
-route after its routing ECO, swap ECO and fix stage whole (SIGNOFF PASS,
-29 checks, `build/signoff/top_v7`, recorded in `runs/signoff.csv`). On the
-updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks),
-and so does the top's after its closing stage and swap round (SIGNOFF PASS
-with `--release`, 32 checks with the record, `build/signoff/top_eco_release`; its figures are
-recorded in `runs/signoff.csv` by the first whole run on the same database,
-`build/signoff/top_eco_flat`).
-Flat timing across both levels passes after the kit update and misses setup
-at SS in `func` at freeze, by 41.1 ps (paths from `env_ready`).
+routed and ECO'd layout whole (SIGNOFF PASS, 28 checks; rebuilt from an empty
+folder byte for byte and signed off again, 29 with the record) and the top
+that the make files build from an empty folder, after its routing ECO, swap
+ECO, fix stage and four closing stages, whole (SIGNOFF PASS, 29 checks,
+`build/signoff/top` of the rebuild, recorded in `runs/signoff.csv`). Flat
+timing at freeze passes at SS and FF in both modes on that top. On the
+updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks,
+again byte for byte from empty). The top's kit-update ECO signed off in
+release 1.1 (SIGNOFF PASS with `--release`, 32 checks,
+`build/signoff/top_eco_release`) started from the kept top of that release,
+which the make files no longer build; its figures below are marked "kept
+top". The kit-update ECO of the make files' top is running and not signed
+off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,48 +84,31 @@ at SS in `func` at freeze, by 41.1 ps (paths from `env_ready`).
 | slice starting utilization | 53% | 53.8% with scan flops at the floorplan (cells and macros over the core) | `make targets` |
 | slice final utilization | none stated | 56.7% | `make targets` |
 | slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
-| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level (top: `top_v7`) |
-| SLVT share | at most 28% of cells | slice 6.5% after its ECO, top 16.4% of its own cells (1,799 of 10,994); after the kit update 16.3% (1,828 of 11,231) | `make targets` on the fix stage's top; `make targets-top` on the kit ECO's swap round (`build/targets_eco`) |
+| static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level (top: the rebuilt top) |
+| SLVT share | at most 28% of cells | slice 6.5% after its ECO, rebuilt top 15.7% of its own cells (1,569 of 10,014; `make targets` on it, every target met), kept top 16.4%; after the kit update (kept top) 16.3% (1,828 of 11,231) | `make targets` on the fix stage's top; `make targets-top` on the kit ECO's swap round (`build/targets_eco`) |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
-| top setup and hold, slices by their views | 0 or better | func: setup +6.9 ps at SS, hold +2.3 ps at FF; shift: setup +410.4 ps, hold +2.3 ps | top sign-off after the routing ECO, swap ECO and fix stage (`build/signoff/top_v7`), `runs/top_eco_route.rst` |
-| top clocks | port registers within 50 ps, clock slew 60 ps at TT | 13.9, 10.1 and 16.3 ps at SS, TT and FF; clock slew 26.0 ps; insertion 817.8 ps | top sign-off (`top_v7`) |
-| top deck, routing, lvs, power | no marker beyond a stock block's | deck: none beyond the stock classes (985,487 stock markers in 601 of 3,003 windows); routing: 0 markers; lvs passes; 484.3 mW with the slices (estimate) | top sign-off (`top_v7`) |
-| top signal slew at SS | 320 ps | 0 pins over, worst 314.9 ps | top sign-off (`top_v7`) |
-| flat setup and hold, both netlists | 0 or better | after the kit update: met, setup +7.0 ps at SS (`func`, `cap_in[46]`) and +175.6 ps at FF, hold +1.4 ps at SS and +5.2 ps at FF, `shift` setup +397.9 and +688.8 ps. At freeze: SS `func` setup -41.1 ps (54 endpoints from `env_ready`, miss); hold +4.7 ps at SS and +2.3 ps at FF in both modes; SS `shift` setup +410.4 ps, FF setup met in both modes | `make flat-timing-eco` on `top_eco_flat` and `slice_eco_release` (`build/flat_eco_flat`); `make flat-timing` on the top's sign-off (`top_v7`) and the slice's; `runs/flat_timing.rst` |
-| top on the updated kit | 0 or better, no banned cell | setup +12.6 ps at SS (output `cap_out[18]`; +33.6 ps between registers), hold +1.4, +1.3 and +5.2 ps at SS, TT and FF (both modes); 0 pins over the slew limit; 0 banned instances after 29 SLVT flops went to LVT; SLVT 16.3% (1,828 of 11,231); drop 1.61%, port registers within 30.4 ps, insertion 833 ps at SS, clock slew 24.7 ps, 485.8 mW (estimate); against the frozen top 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted; every check passes | whole sign-off of the kit ECO's swap round with `--release` (`build/signoff/top_eco_release`; recorded in `runs/signoff.csv` by `top_eco_flat`), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_kit_eco.rst` |
+| top setup and hold, slices by their views | 0 or better | func: setup +57.3 ps at SS (`cap_in[32]`), hold +4.9 ps at FF; shift: setup +465.6 ps, hold +4.9 ps | top sign-off of the rebuilt top (`build/signoff/top`, commit 3e5dc62), `runs/top_rebuild.rst` |
+| top clocks | port registers within 50 ps, clock slew 60 ps at TT | 11.0, 7.9 and 14.1 ps at SS, TT and FF; clock slew 21.0 ps; mean port-register arrival 815.2 ps at SS | top sign-off (rebuilt top) |
+| top deck, routing, lvs, power | no marker beyond a stock block's | deck passes (no class beyond the stock ones); routing: 0 markers; lvs passes; 483.0 mW with the slices (estimate) | top sign-off (rebuilt top) |
+| top signal slew at SS | 320 ps | 0 pins over, worst 314.7 ps | top sign-off (rebuilt top) |
+| flat setup and hold, both netlists | 0 or better | at freeze, rebuilt top: met, setup +8.5 ps at SS (`func`, `cap_in[32]`) and +167.7 ps at FF, hold +26.4 ps at SS and +0.4 ps at FF in both modes, `shift` setup +465.6 and +728.4 ps. After the kit update (kept top): met, setup +7.0 ps at SS, hold +1.4 ps at SS and +5.2 ps at FF. The kept top at freeze missed setup at SS by 41.1 ps | `make flat-timing` on the rebuilt top's sign-off and the slice's (`build/flat` of the rebuild); `make flat-timing-eco` on `top_eco_flat` and `slice_eco_release`; `runs/flat_timing.rst` |
+| top on the updated kit (kept top) | 0 or better, no banned cell | setup +12.6 ps at SS (output `cap_out[18]`; +33.6 ps between registers), hold +1.4, +1.3 and +5.2 ps at SS, TT and FF (both modes); 0 pins over the slew limit; 0 banned instances after 29 SLVT flops went to LVT; SLVT 16.3% (1,828 of 11,231); drop 1.61%, port registers within 30.4 ps, insertion 833 ps at SS, clock slew 24.7 ps, 485.8 mW (estimate); against the frozen top 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted; every check passes | whole sign-off of the kit ECO's swap round with `--release` (`build/signoff/top_eco_release`; recorded in `runs/signoff.csv` by `top_eco_flat`), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_kit_eco.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
 The slice figures come from its whole sign-off run on the layout built with the
 flow of commit 312a468 and its ECO, and from the sign-off of its kit-update
-ECO (commit 77040fa, `build/signoff/slice_eco_h1`). The top's come from the
-whole sign-off of its fifth route after the routing ECO, the swap ECO and the
-fix stage (flow of commit 12573a0, `build/signoff/top_v7`, recorded in
-`runs/signoff.csv`), and the benches, coverage and mutants from commit 0d79e96
-onward. The flat timing figures at freeze are from that top with the
-signed-off slice. The top's figures on the updated kit come from the whole
-sign-off of its kit ECO's swap round with `--release` (`kit_eco_flat`,
-flow of commit 6bbd0b0, `build/signoff/top_eco_release`; recorded in
-`runs/signoff.csv` by the first whole run on the same database), and the flat ones after the kit update from the same
-database's first whole run (`build/signoff/top_eco_flat`) with the slice's
-kit-update ECO. `make signoff SIGNOFF_RECORD=--record` then ran whole
-from a clean checkout of commit b5bb7c5 on this machine's build folder
-(`runs/clean_checkout_signoff.rst`): SIGNOFF PASS on all four (slice and
-top at freeze, both after the kit update), flat timing after the kit update,
-`make targets` and the top's scan shift pass, flat timing at freeze fails
-as above, and every recorded figure equalled the one already in
-`runs/signoff.csv`. That run built no stage: make judges stages by the
-content of their inputs, and the build folder's results were taken in when
-that came in, which states and does not check that they are what the
-committed scripts make. A rebuild from an empty build folder, started beside
-it, made the slice again byte for byte and signed it off (SIGNOFF PASS).
-Its top equals the kept one through the floorplan and differs from
-placement on, at four threads and at the six that the kept top ran at: the
-kept placement is older than the commits of later changes to its placement
-hooks and constraints; so the top
-that signs off is not what the committed make files rebuild from empty, and
-the rebuilt top, its ECOs and both kit-update ECOs have not been closed or
-signed off.
+ECO (commit 77040fa, `build/signoff/slice_eco_h1`); a rebuild from an empty
+folder at commit b5bb7c5 made both again byte for byte and signed them off.
+The top's figures at freeze come from the whole sign-off of the rebuilt top
+(commit 3e5dc62, every ECO stage at eight threads, `runs/top_rebuild.rst`),
+and the flat ones at freeze from that run's netlist and extraction with the
+signed-off slice. The benches, coverage and mutants hold from commit 0d79e96
+onward. The top's figures on the updated kit come from the kept top's kit
+ECO (`kit_eco_flat`, flow of commit 6bbd0b0, `build/signoff/top_eco_release`,
+recorded in `runs/signoff.csv` by `build/signoff/top_eco_flat`), which the
+make files no longer rebuild. `make signoff` has not run whole in one go on
+the rebuild; its frozen and slice parts ran as their own targets there.
 
 ## What is closed and what is open
 
@@ -124,8 +119,8 @@ constraints of both modes, both levels from RTL to GDS with scan chains, clock
 trees, detailed routing and fill, the kit update (`eco/`,
 `doc/kit_update.rst`) and the ECO of both levels on it, both signed off on
 the updated kit, the hand-off views of both states (`make views`), flat
-timing across the hierarchy after the kit update (met in both modes at SS
-and FF), and the
+timing across the hierarchy after the kit update on the kept top and at
+freeze on the rebuilt top (met in both modes at SS and FF), and the
 project's own checks: four-state reset and scan shift on the RTL and on both
 levels' routed netlists, the floorplan and scan targets, utilization, SLVT
 share and outline (`make targets`), the cell count by kind (`make
@@ -139,26 +134,26 @@ and so is its kit-update ECO on the updated kit (SIGNOFF PASS,
 a routing check in a fresh session that found and re-routed the one net whose
 corner the held route had hidden.
 
-The top is signed off at freeze (SIGNOFF PASS, 29 checks, and with
-`--release` 30, `runs/top_eco_route.rst`). Its
-routing ECO (`make top-eco-route`) takes the capture bus's repeaters out of
-the edge strips and chains them along the middle channel, upsizes 217 drivers
-that the extraction put near the slew limit, shares the gather's load enable
-among three buffers and puts hold cells on both reset pins; it then routes
-every signal net again from a resistance-aware global route, which converged
-to no violation in 64 minutes at eight threads. The swap ECO (`make top-eco`)
-trims the clock taps and swaps Vt for slew, setup and hold, and the fix stage
-(`make top-eco-fix`) adds ten repeaters and seven hold cells where no swap
-mends, routing only their nets with a fresh-session check after each
-attempt. From the held route of the last session this took setup at SS in
-`func` from +2.1 to +6.9 ps, hold at FF from -1.7 to +2.3 ps, slew pins from 2
-to 0, and routing and deck markers from 26 and 16 to none.
+The top is signed off at freeze (SIGNOFF PASS, 29 checks) as the make
+files build it from an empty folder (`runs/top_rebuild.rst`). Its routing
+ECO (`make top-eco-route`) chains the capture bus's repeaters along the
+middle channel, upsizes drivers near the slew limit, shares the gather's
+widest load-enable net (found by query under its synthesized gate) among
+three buffers and routes every signal net again; the swap ECO and the fix
+stage follow. Four stages then close flat timing at freeze, which the top's
+own timing cannot see through the slices' models: Vt swaps with the core
+inputs' budgets as flat timing counts them (`eco_flat`), one hold buffer off
+the `env_ready` paths (`eco_trim`), a repeater at slice 0's slow `rst_n`
+(`eco_block`), and Vt swaps that flat timing itself lists on paths short at
+SS and FF (`eco_flat_swap`: 4 for setup, 34 for hold). Release 1.1's top
+(`runs/top_eco_route.rst`) signed off too, but came from older placement
+hooks and constraints and missed flat timing by 41.1 ps.
 
 The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
-The top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) signs
+The kept top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) signed
 off on the updated kit (SIGNOFF PASS, also with `--release`). It took eight stages: Vt
 swaps (29 banned SLVT flops to LVT, 0 banned left); a fix stage whose held
 route failed six attempts, so it routes every net again; a swap round; a
@@ -171,41 +166,19 @@ and a swap round that judges the core inputs as flat timing does (12 SLVT
 swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted, logic, ports, pins, pin order, outline and clock tree unchanged.
 
 Open:
-- A rebuild of every result from an empty build folder has reached the
-  top's routing ECO (the slice came out equal to the kept one and signs
-  off). The rebuilt top differs from the kept one from placement on (the
-  kept placement is older than the commits of later changes to its
-  placement hooks and constraints; the thread count does not change the
-  placement), so it is a new layout that its ECO stages must close
-  afresh; neither it nor the kit-update ECOs built on it have been closed
-  or signed off. Until they are, the kept results stand as taken in
-  (`runs/clean_checkout_signoff.rst` lists what is known against them:
-  stages built before later, default-off options of their scripts, the kit
-  ECO's stages at three, four and eight threads, and the kit ECO's sixth
-  stage, `kit_eco_final`, whose attempts 7 to 9 ran with the stage's
-  commands by hand).
-- Reading the recipes of a whole-chain build of the top's kit ECO found
-  that make would have handed the later fix stages' settings to the
-  earlier ones; they are private to their stage since commit b5bb7c5. The
-  ECO stages' own settings (margins, cells, targets: both levels, both
-  states, all but the top kit ECO's first stage) are make variables outside
-  any settings file, so a change of one does not make its stage run again.
-- Flat timing at freeze misses setup at SS in `func` (`build/flat_v7`) by
-  41.1 ps on 54 endpoints, all from `env_ready` into `u_gather`: the top's
-  own sign-off meets them (+6.9 ps worst), since it counts the 500 ps input
-  budget from the mean register arrival of the top alone (817.8 ps at SS),
-  where the flat run takes the mean over the slices' registers as well
-  (917.6 ps); and their path runs through the gather's load-enable buffers,
-  which stand 47 um from their driver and loads since placement. The
-  kit-update ECO's last two stages mend both after the kit update. Three
-  attempts at freeze have not closed it: the routing ECO (-39.8 ps), the fix
-  stage (-41.1 ps) and a closing stage on the frozen top with the kit ECO's
-  settings (`make top-eco-close`), whose nets did not route clean in ten
-  attempts (8 markers on routed nets at the last); timed flat with the
-  flow's extraction, that unclean database missed by 2.7 ps on two
-  endpoints (`runs/flat_timing.rst`). The frozen top that signs off, and
-  that the kit-update ECO starts from, stays as it was, so the frozen state
-  is signed off at both levels but not closed in flat timing.
+- The kit-update ECO of the make files' top. Its eight stages were written
+  for the kept top; on the rebuilt top the first found no banned instance
+  and the second (a route of every net) was running when this README was
+  written (`runs/top_rebuild.rst`). Until it closes and signs off, the
+  kit-update state of the top is signed off only on the kept top, which the
+  make files no longer build, and no release follows release 1.1.
+- `make signoff` whole from a clean checkout on an empty folder: its frozen
+  parts and the slice's kit-update ECO ran there as their own targets
+  (SIGNOFF PASS each, flat timing at freeze PASS); the top's kit-update part
+  has not.
+- The ECO stages' own settings now go in settings files (`build/settings`,
+  commit f3424b9, `make stage-settings-test`); those of stages built before
+  were taken in once with the values that their logs show.
 - Slice inputs with slow edges: the slice's Liberty views give each input
   one setup value whatever its slew, so the top's sign-off does not see what
   a slow edge costs inside the slice. After the kit update 501 slice inputs
@@ -262,8 +235,9 @@ stages whose inputs changed.
 | `make slice-eco-final` | the slice's ECO of Vt swaps on its routed database, to GDS (the variant that signs off) |
 | `make top-eco-route` | the top's routing ECO: the capture bus's repeater chains, upsized drivers, repair with new cells, and a route of every signal net from a new global route |
 | `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS |
-| `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS (the variant that signs off) |
-| `make top-eco-close` | a closing stage on the frozen top with the kit ECO's closing settings, as a variant that neither the hand-off nor the kit ECO takes (its nets did not route clean in ten attempts, `runs/flat_timing.rst`) |
+| `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS |
+| `make top-eco-flat`, `make top-eco-trim`, `make top-eco-block`, `make top-eco-flat-swap` | the four stages after the fix stage (`runs/top_rebuild.rst`): Vt swaps with the core inputs' budgets as flat timing counts them; hold buffers off the paths still short; repeaters at slice inputs with slow edges; and Vt swaps that flat timing itself lists, on paths short at SS and FF (the last is the variant that signs off) |
+| `make top-eco-close` | a closing stage on the fix stage with the kit ECO's closing settings, as a variant that neither the hand-off nor the kit ECO takes (run on the kept top of release 1.1, its nets did not route clean in ten attempts, `runs/flat_timing.rst`) |
 | `make slice-kit-eco`, `make signoff-slice-eco` | the slice's ECO on the updated kit, and its sign-off (`signoff/pcu_slice_eco.toml`) |
 | `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit in eight stages (swaps, `kit_eco`; a fix stage with a route of every net, `kit_eco_fix`; swaps, `kit_eco_swap`; a fix stage with margins and a route of every net, `kit_eco_refix`; swaps, `kit_eco_trim`; a fix stage among held nets, `kit_eco_final`; a closing stage among held nets, `kit_eco_close`; swaps for flat timing, `kit_eco_flat`, the variant that its sign-off reads), and its sign-off (`signoff/pcu_top_eco.toml`) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
