@@ -203,7 +203,7 @@ Open:
   its end), and its code (a0a8faa) in 1,069 s beside an eight-thread
   sign-off run. Commit b5bb7c5, with the content stamps, passed in 1,165 s
   beside a sign-off run and the rebuild from empty (load average 13 on 15
-  cores), and a48b977 in 1,230 s beside the rebuild (load average 5 to 6). Earlier runs took 1,257 s (3c3f8c6)
+  cores), and a48b977 in 1,230 s beside the rebuild (load average 5 to 6). Commit de46ef6, with the stage-settings test, passed in 1,276 s beside the rebuilt top's six-thread kit-update ECO (load average 4 to 6 at its end). Earlier runs took 1,257 s (3c3f8c6)
   and 1,221 s (3455711), before the top's check sessions and the slice's
   timing views went side by side, and 1,508 s (c9e5f85) beside an
   eight-thread route. Since the same steps took up to 2.3 times as long with
