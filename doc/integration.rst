@@ -112,8 +112,11 @@ identical to those that the top's flow read (``build/pcu_slice/views``). A
 read-back of the hand-off netlist, SPEF, SS Liberty and ``func`` SDC was made
 on an earlier route of the top (setup +7.8 ps for the slice and -71.3 ps for
 the top, each level's sign-off figure on that route) and not again on these
-views. The ``eco`` folder holds both levels, from the kit-update ECOs of
-``runs/slice_kit_eco.rst`` and ``runs/top_kit_eco.rst``.
+views. The ``eco`` folder holds both levels, from the kit-update ECO of
+the slice (``runs/slice_kit_eco.rst``) and that of the top that the make
+files build (variant ``kit_eco_flat``, ``runs/top_rebuild.rst``). Release
+1.1's ``eco`` views came from the kept top's kit-update ECO
+(``runs/top_kit_eco.rst``).
 
 Pins, supplies and drop
 =======================
@@ -589,14 +592,16 @@ change. What changes for integration:
   318.4 and 265.0 ps at SS, TT and FF (407.2, 313.5 and 260.9 ps frozen), so
   the top's tree, which is frozen, sees the slices about 6 ps later.
 * The top: eight stages of swaps, repeaters, hold cells and moves, two of
-  them with a route of every signal net (``runs/top_kit_eco.rst``); its clock
-  tree, pins, outline and logic are the frozen ones. On the updated kit its
-  sign-off passes (SIGNOFF PASS, also with ``--release``,
-  ``build/signoff/top_eco_release``); its SLVT
-  share is 16.3% of its own cells. Flat timing with the slices passes at SS
-  and FF in both modes after the kit update; at freeze it misses setup at SS
-  in ``func`` by 41.1 ps on paths from ``env_ready`` (``runs/flat_timing.rst``),
-  so an integrator who times the frozen chip flat sees those paths.
+  them with a route of every signal net (``eco/top_eco.mk``); its clock
+  tree, pins, outline and logic are the frozen ones. On the top that the
+  make files build (``runs/top_rebuild.rst``) the first stage found no
+  banned instance, and the stages added 137 cells and resized 187; on the
+  updated kit its sign-off passes (SIGNOFF PASS, 31 checks,
+  ``build/signoff/top_eco``), setup +6.0 ps at SS and hold +3.2 ps at FF,
+  and its SLVT share is 17.3% of its own cells. Flat timing with the slices
+  passes at SS and FF in both modes at freeze and after the kit update
+  (``runs/flat_timing.rst``). Release 1.1's kept top, which the make files
+  no longer build, missed flat setup at freeze by 41.1 ps.
 * Slice inputs and slew: the slice's Liberty views give each input one setup
   and one hold value, whatever the slew at the pin, so a slow edge at a slice
   input costs the slice's first cells more than a top that reads the views

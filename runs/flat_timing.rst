@@ -504,3 +504,28 @@ clear.
 The typical corner was not run. The attempts at the kept top's miss above
 (the routing ECO, its fix stage and ``make top-eco-close``) stay recorded as
 they were; they were not repeated on the rebuilt top.
+
+The top rebuilt from an empty folder, after the kit update
+===========================================================
+
+The same top after its kit-update ECO (``kit_eco_flat``,
+``runs/top_rebuild.rst``). ``make flat-timing-eco`` in that checkout (commit
+0fceaa5; sign-off's netlist and extraction on the updated rules in
+``build/signoff/top_eco`` and ``build/signoff/slice_eco``, the updated
+kit's views), in ``build/flat_eco``:
+
+.. code-block:: text
+
+   SS     func       12.7          0.0         0      27.9          0.0         0  met
+   SS     shift     451.2          0.0         0      27.9          0.0         0  met
+   FF     func      180.2          0.0         0       3.2          0.0         0  met
+   FF     shift     719.1          0.0         0       3.2          0.0         0  met
+   FLAT-TIMING PASS
+
+The worst setup path at SS runs from ``u_fanout_north/row_coef_set[1]`` into
+slice 6's ``coef_set_q[1]``; the worst hold path at FF is the top's own,
+``u_fanout_south/row_zone_end`` into the scan input of ``row_index[2]``, as in
+the top's sign-off (+3.2 ps). The figures equal those with the flow's
+extraction (``build/flat_kit_early2``). On the route of every net before the
+last five stages the same check had missed setup at SS by 21.0 ps
+(``runs/top_rebuild.rst``). The typical corner was not run.

@@ -536,3 +536,28 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``flat_timing.rst``, ``top_rebuild.rst``
+   * - kit-update ECO of the rebuilt top: eight stages, ``kit_eco`` to
+       ``kit_eco_flat``, six threads
+     - 0fceaa5
+     - top
+     - GDS and whole sign-off on the updated kit with ``--record`` (SIGNOFF
+       PASS, 31 checks); no banned instance
+     - +6.0
+     - 0
+     - +3.2 (FF)
+     - -
+     - deck passes, routing 0 markers
+     - 295,281
+     - ``top_rebuild.rst``
+   * - flat timing after the kit update, rebuilt top
+     - 0fceaa5
+     - slice and top
+     - ``make flat-timing-eco`` on both sign-offs on the updated kit: PASS in
+       both modes at SS and FF
+     - +12.7
+     - 0
+     - +3.2 (FF)
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``, ``top_rebuild.rst``

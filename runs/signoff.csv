@@ -48,16 +48,16 @@ pcu_top_eco,bench_latency_cycles,46
 pcu_top_eco,bench_output_msps,640
 pcu_top_eco,bench_traffic_end_ns,45517
 pcu_top_eco,bench_traffic_start_ns,26643
-pcu_top_eco,cell_area_um2,1722.18
+pcu_top_eco,cell_area_um2,1442.78
 pcu_top_eco,core_area_um2,294012
 pcu_top_eco,die_area_um2,295281
 pcu_top_eco,excepted_endpoints,698
 pcu_top_eco,exceptions,13
-pcu_top_eco,hold_slack_ns,0.001258
+pcu_top_eco,hold_slack_ns,0.003234
 pcu_top_eco,max_delays_ns,11
 pcu_top_eco,period_ns,1
-pcu_top_eco,power_mw,485.755
-pcu_top_eco,setup_slack_ns,0.012552
+pcu_top_eco,power_mw,484.583
+pcu_top_eco,setup_slack_ns,0.005996
 pcu_top_eco,synth_cells,4786
 pcu_top_eco,timed_endpoints,7560
-pcu_top_eco,wire_length_um,458817
+pcu_top_eco,wire_length_um,398645

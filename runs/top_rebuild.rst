@@ -216,10 +216,149 @@ deck 61 of them)::
 ``--record`` wrote these figures to ``runs/signoff.csv`` in place of the kept
 top's. The flat timing above used this run's netlist and extraction. The
 frozen hand-off views were written again from this top (``make
-views-frozen``). Its kit-update ECO (``make top-kit-eco``, eight stages,
-``eco/top_eco.mk``) was started on it at six threads: its first stage found
-no banned instance (the kept top had 29 SLVT flops), swapped 11 drivers for
-slew, and its second stage, a route of every net, was running when this
-record was written. So after the kit update the make files' top is not yet
-closed or signed off; the kit-update sign-off on record is that of the kept
-top (``runs/top_kit_eco.rst``).
+views-frozen``). Its kit-update ECO follows in the next section.
+
+Kit-update ECO of the rebuilt top
+=================================
+
+``make TOP_KIT_ECO_THREADS=6 top-kit-eco`` in the same checkout, at commit
+de46ef6 and then 0fceaa5 (which changed only the README), ran the eight
+stages of ``eco/top_eco.mk`` on the rebuilt top (``eco_flat_swap``) at six
+threads, with the kit-ECO slice's views. Its first three stages ran in one
+session (07:18 to 09:24); that session's stop ended the fourth, and the same
+command run again in the next restarted at the fourth stage, since the first
+three stages' inputs and settings were unchanged (10:17 to 13:52). The
+stages were written for the kept top of release 1.1 (``runs/top_kit_eco.rst``)
+and ran here unchanged. Figures are each stage's own report (flow view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it did
+     - setup at SS before, after (ps)
+     - hold at FF before, after (ps)
+   * - ``kit_eco``
+     - banned instances found: 0 SLVT flops, 0 ``XOR2xp5``, 0 ``XNOR2xp5``
+       (the kept top had 29 SLVT flops); 11 drivers resized for slew
+     - +39.5, +39.5
+     - +5.5, +5.5
+   * - ``kit_eco_fix``
+     - 13 slew repeaters, every net routed again, 3 route attempts
+     - +39.5, +39.5 (placement estimates)
+     - +5.5, +5.5
+   * - ``kit_eco_swap``
+     - 35 Vt swaps on the new route's extraction
+     - +26.6, +26.6
+     - -3.9, -3.9 (2 endpoints)
+   * - ``kit_eco_refix``
+     - 54 slew repeaters and 41 hold cells, every net routed again, 2
+       attempts
+     - +26.6, +26.6
+     - -3.9, +9.7 (placement estimates)
+   * - ``kit_eco_trim``
+     - 16 Vt swaps
+     - +13.5, +13.5
+     - +3.1, +3.1
+   * - ``kit_eco_final``
+     - 13 slew repeaters among held nets, 8 route attempts
+     - +13.5, +13.5
+     - +3.1, +3.1 (SS and FF)
+   * - ``kit_eco_close``
+     - 2 slew repeaters and 14 repeaters at slice inputs with slow edges,
+       among held nets, 4 route attempts
+     - +6.2, +6.2
+     - +3.4, +3.4 (SS and FF)
+   * - ``kit_eco_flat``
+     - 125 Vt swaps with the core inputs' budgets 48 ps tighter
+     - +6.2, +2.1 (tightened budgets)
+     - +3.2, +3.2
+
+On its own final extraction ``kit_eco_flat`` times at setup +6.2 ps at SS
+and +183.8 ps at FF, hold +12.5 ps at SS and +3.2 ps at FF in ``func``,
+setup +451.2 ps at SS in ``shift``, no slew or capacitance violation
+(``timing_after_*.rpt``). ``make top-kit-eco-count``: no banned instance at
+the top or in the slice.
+
+Flat timing before the last stages
+----------------------------------
+
+With the fix stage's route in hand (09:24), flat timing ran on it (flow's
+extraction with the updated rules, the kit-ECO slice's sign-off netlist and
+extraction, ``build/flat_kit_early``): setup at SS in ``func`` missed by
+21.0 ps on 44 endpoints, and hold at FF by 3.9 ps on 4 (a miss that the
+top's own timing shows too, and that ``kit_eco_refix`` mends). The setup
+misses were of two kinds: capture-bus inputs into the west capture stage
+(``cap_in[106]`` -21.0 ps), of the kind that ``kit_eco_flat`` judges as flat
+timing does, and one path from the south fanout row's reset register to
+slice 0's reset register, -15.0 ps flat against +40.1 ps in the top's view.
+That path runs east from the register (x = 408 um) to the row's reset
+inverter (622 um), which also drives slice 3, and back west past the
+register to slice 0 (231 um), every cell on it SLVT already. A script that
+gives the path's load of such a shared cell a copy of its own, placed on the
+way, was written and run once on that database outside the make files: the
+top's view of the path went from +40.1 to +144.2 ps (placement estimates
+for the three nets that changed). It was not needed: on ``kit_eco_flat``,
+flat timing with the flow's extraction (``build/flat_kit_early2``) met every
+run (setup +12.7 ps at SS, hold +3.2 ps at FF), since the later stages'
+repeaters and swaps took up the difference. The script is not in the make
+files.
+
+Sign-off on the updated kit
+---------------------------
+
+``make signoff-top-eco SIGNOFF_RECORD=--record`` (``build/signoff/top_eco``,
+eight threads, 14:23 to 15:07, the deck 43 minutes of it)::
+
+   SIGNOFF PASS pcu_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rebuilt top after the kit update (``kit_eco_flat``)
+     - kept top after the kit update (release 1.1)
+   * - setup at SS, func
+     - +6.0 ps (output ``cap_out[18]``; +50.3 ps between registers,
+       ``cap_in[67]``)
+     - +12.6 ps (``cap_out[18]``)
+   * - hold at SS, TT, FF (both modes)
+     - +15.1, +10.8, +3.2 ps
+     - +1.4, +1.3, +5.2 ps
+   * - setup at SS, shift
+     - +451.2 ps
+     - not in its record
+   * - port registers, SS, TT, FF
+     - 28.8, 20.4, 15.3 ps (mean 853.8 ps at SS)
+     - within 30.4 ps (mean 833 ps)
+   * - clock slew at TT
+     - 23.2 ps
+     - 24.7 ps
+   * - signal slew at SS
+     - 0 pins over, worst 314.7 ps
+     - 0 pins over
+   * - static drop, VDD and VSS
+     - 1.61%, 1.50%
+     - 1.61%
+   * - power in the workload, TT
+     - 484.6 mW (estimate)
+     - 485.8 mW (estimate)
+   * - cell area (top's own), wire length
+     - 1,442.8 um2, 398,645 um
+     - 1,722.2 um2, 458,817 um
+   * - against the frozen top (``[frozen]``)
+     - 137 cells added, 187 resized, none moved or removed, 9,130 nets
+       rerouted; logic, ports, pins, pin order, outline and clock tree
+       unchanged
+     - 237 added, 128 resized, 4 moved, none removed, 9,004 nets rerouted
+   * - routing, LVS, deck
+     - 0 markers, passes, no class beyond the stock ones
+     - the same
+
+``--record`` wrote these figures to ``runs/signoff.csv`` in place of the
+kept top's. ``make targets-top TARGETS_OUT=build/targets_eco
+TARGETS_TOP_FINAL_DB=...kit_eco_flat/6_final.odb``: SLVT 17.3% of the top's
+cells (1,756 of 10,151), every target met. ``make views-eco`` wrote the
+hand-off views after the kit update from this top and the kit-ECO slice
+(insertion 845.6, 657.6 and 553.9 ps at SS, TT and FF in
+``pcu_top_*.insertion``).

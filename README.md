@@ -47,12 +47,15 @@ and missed flat timing by 62.3 ps. Release 1.1 adds two stages to the top's
 kit-update ECO that close both (`runs/top_kit_eco.rst`).
 
 Since release 1.1 no release has been declared. Release 1.1's top was not
-what its make files build from an empty folder; the top that they build now
-(commit 3e5dc62, `runs/top_rebuild.rst`) signs off at freeze (SIGNOFF PASS,
-29 checks) and passes flat timing at freeze, but its kit-update ECO has not
-been closed or signed off. So at freeze the design is signed off at both
-levels and closed in flat timing; after the kit update the slice is signed
-off and the make files' top is not.
+what its make files build from an empty folder. The top that they build now
+(`runs/top_rebuild.rst`) signs off at freeze (SIGNOFF PASS, 29 checks,
+commit 3e5dc62) and after its kit-update ECO on the updated kit (SIGNOFF
+PASS, 31 checks, commit 0fceaa5), and passes flat timing in both states at
+SS and FF in both modes. So both levels are signed off in both states and
+closed in flat timing, as the make files build them. Each part of `make
+signoff` ran as its own make target in one checkout with an empty build
+folder; the one command has not yet run whole there, nor `--release` on
+the rebuilt top, so no release is declared on it yet.
 
 ## Targets and results
 
@@ -66,12 +69,12 @@ ECO, fix stage and four closing stages, whole (SIGNOFF PASS, 29 checks,
 `build/signoff/top` of the rebuild, recorded in `runs/signoff.csv`). Flat
 timing at freeze passes at SS and FF in both modes on that top. On the
 updated kit the slice's kit-update ECO signs off (SIGNOFF PASS, 31 checks,
-again byte for byte from empty). The top's kit-update ECO signed off in
-release 1.1 (SIGNOFF PASS with `--release`, 32 checks,
-`build/signoff/top_eco_release`) started from the kept top of that release,
-which the make files no longer build; its figures below are marked "kept
-top". The kit-update ECO of the make files' top is running and not signed
-off.
+again byte for byte from empty). The kit-update ECO of the make files' top
+signs off on the updated kit (SIGNOFF PASS, 31 checks, `build/signoff/top_eco`
+of the rebuild, recorded in `runs/signoff.csv`), and flat timing after the
+kit update passes on it. Release 1.1's kit-update top (the kept top, which
+the make files no longer build) signed off too; its figures are in
+`runs/top_kit_eco.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,14 +88,14 @@ off.
 | slice final utilization | none stated | 56.7% | `make targets` |
 | slice power in the workload | none stated | 58.9 mW (estimate) | slice sign-off |
 | static drop | 3% per rail: 1% in a slice, 2% in the top | slice 0.86% on VDD, 0.88% on VSS (0.89% on the updated kit); top 1.61% on VDD and 1.50% on VSS | sign-off ir of each level (top: the rebuilt top) |
-| SLVT share | at most 28% of cells | slice 6.5% after its ECO, rebuilt top 15.7% of its own cells (1,569 of 10,014; `make targets` on it, every target met), kept top 16.4%; after the kit update (kept top) 16.3% (1,828 of 11,231) | `make targets` on the fix stage's top; `make targets-top` on the kit ECO's swap round (`build/targets_eco`) |
+| SLVT share | at most 28% of cells | slice 6.5% after its ECO; top 15.7% of its own cells at freeze (1,569 of 10,014) and 17.3% after the kit update (1,756 of 10,151); every target met in both | `make targets` on the rebuilt top; `make targets-top` on its kit ECO's last stage (`build/targets_eco`), `runs/top_rebuild.rst` |
 | top outline | 2:1, channels at most 12 um | 768.48 x 384.24 um, vertical channels 12.0 um, horizontal 9.99 to 10.02 um | `make targets` |
 | top setup and hold, slices by their views | 0 or better | func: setup +57.3 ps at SS (`cap_in[32]`), hold +4.9 ps at FF; shift: setup +465.6 ps, hold +4.9 ps | top sign-off of the rebuilt top (`build/signoff/top`, commit 3e5dc62), `runs/top_rebuild.rst` |
 | top clocks | port registers within 50 ps, clock slew 60 ps at TT | 11.0, 7.9 and 14.1 ps at SS, TT and FF; clock slew 21.0 ps; mean port-register arrival 815.2 ps at SS | top sign-off (rebuilt top) |
 | top deck, routing, lvs, power | no marker beyond a stock block's | deck passes (no class beyond the stock ones); routing: 0 markers; lvs passes; 483.0 mW with the slices (estimate) | top sign-off (rebuilt top) |
 | top signal slew at SS | 320 ps | 0 pins over, worst 314.7 ps | top sign-off (rebuilt top) |
-| flat setup and hold, both netlists | 0 or better | at freeze, rebuilt top: met, setup +8.5 ps at SS (`func`, `cap_in[32]`) and +167.7 ps at FF, hold +26.4 ps at SS and +0.4 ps at FF in both modes, `shift` setup +465.6 and +728.4 ps. After the kit update (kept top): met, setup +7.0 ps at SS, hold +1.4 ps at SS and +5.2 ps at FF. The kept top at freeze missed setup at SS by 41.1 ps | `make flat-timing` on the rebuilt top's sign-off and the slice's (`build/flat` of the rebuild); `make flat-timing-eco` on `top_eco_flat` and `slice_eco_release`; `runs/flat_timing.rst` |
-| top on the updated kit (kept top) | 0 or better, no banned cell | setup +12.6 ps at SS (output `cap_out[18]`; +33.6 ps between registers), hold +1.4, +1.3 and +5.2 ps at SS, TT and FF (both modes); 0 pins over the slew limit; 0 banned instances after 29 SLVT flops went to LVT; SLVT 16.3% (1,828 of 11,231); drop 1.61%, port registers within 30.4 ps, insertion 833 ps at SS, clock slew 24.7 ps, 485.8 mW (estimate); against the frozen top 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted; every check passes | whole sign-off of the kit ECO's swap round with `--release` (`build/signoff/top_eco_release`; recorded in `runs/signoff.csv` by `top_eco_flat`), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_kit_eco.rst` |
+| flat setup and hold, both netlists | 0 or better | at freeze: met, setup +8.5 ps at SS (`func`, `cap_in[32]`) and +167.7 ps at FF, hold +26.4 ps at SS and +0.4 ps at FF in both modes, `shift` setup +465.6 and +728.4 ps. After the kit update: met, setup +12.7 ps at SS and +180.2 ps at FF, hold +27.9 ps at SS and +3.2 ps at FF in both modes, `shift` setup +451.2 and +719.1 ps. Release 1.1's kept top missed setup at SS at freeze by 41.1 ps | `make flat-timing` and `make flat-timing-eco` on the rebuilt top's and the slice's sign-offs (`build/flat`, `build/flat_eco` of the rebuild); `runs/flat_timing.rst` |
+| top on the updated kit | 0 or better, no banned cell | setup +6.0 ps at SS (output `cap_out[18]`; +50.3 ps between registers), hold +15.1, +10.8 and +3.2 ps at SS, TT and FF (both modes); `shift` setup +451.2 ps; 0 pins over the slew limit (worst 314.7 ps); 0 banned instances (none found at freeze); SLVT 17.3% (1,756 of 10,151); drop 1.61% and 1.50%, port registers within 28.8, 20.4 and 15.3 ps at SS, TT and FF, clock slew 23.2 ps, 484.6 mW (estimate); against the frozen top 137 cells added, 187 resized, none moved or removed, 9,130 nets rerouted; every check passes | whole sign-off of the rebuilt top's kit ECO (`make signoff-top-eco SIGNOFF_RECORD=--record`, `build/signoff/top_eco`, commit 0fceaa5), `make top-kit-eco-count`, `make targets-top` on it, `runs/top_rebuild.rst` |
 | coverage | 90% of lines and branches | 100% and 100% on the slice; passes on the top | sign-off coverage |
 | mutants | 26 of 30 and 14 of 20 | slice 29 and 19, top 28 and 20 | sign-off mutants, `runs/mutants.rst` |
 
@@ -104,11 +107,13 @@ The top's figures at freeze come from the whole sign-off of the rebuilt top
 (commit 3e5dc62, every ECO stage at eight threads, `runs/top_rebuild.rst`),
 and the flat ones at freeze from that run's netlist and extraction with the
 signed-off slice. The benches, coverage and mutants hold from commit 0d79e96
-onward. The top's figures on the updated kit come from the kept top's kit
-ECO (`kit_eco_flat`, flow of commit 6bbd0b0, `build/signoff/top_eco_release`,
-recorded in `runs/signoff.csv` by `build/signoff/top_eco_flat`), which the
-make files no longer rebuild. `make signoff` has not run whole in one go on
-the rebuild; its frozen and slice parts ran as their own targets there.
+onward. The top's figures on the updated kit come from the whole sign-off
+of the rebuilt top's kit-update ECO (`kit_eco_flat`, commit 0fceaa5, every
+stage at six threads, `runs/top_rebuild.rst`), and the flat ones after the
+kit update from that run's netlist and extraction with the slice's kit-ECO
+sign-off. `make signoff` has not run whole in one go on the rebuild; each of
+its parts ran there as its own make target (the four sign-offs, both flat
+timing runs, `make targets` and the top's scan shift).
 
 ## What is closed and what is open
 
@@ -119,8 +124,8 @@ constraints of both modes, both levels from RTL to GDS with scan chains, clock
 trees, detailed routing and fill, the kit update (`eco/`,
 `doc/kit_update.rst`) and the ECO of both levels on it, both signed off on
 the updated kit, the hand-off views of both states (`make views`), flat
-timing across the hierarchy after the kit update on the kept top and at
-freeze on the rebuilt top (met in both modes at SS and FF), and the
+timing across the hierarchy at freeze and after the kit update on the top
+that the make files build (met in both modes at SS and FF), and the
 project's own checks: four-state reset and scan shift on the RTL and on both
 levels' routed netlists, the floorplan and scan targets, utilization, SLVT
 share and outline (`make targets`), the cell count by kind (`make
@@ -153,40 +158,46 @@ The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
 `doc/plan.rst`). From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
-The kept top's kit-update ECO (`make top-kit-eco`, `runs/top_kit_eco.rst`) signed
-off on the updated kit (SIGNOFF PASS, also with `--release`). It took eight stages: Vt
-swaps (29 banned SLVT flops to LVT, 0 banned left); a fix stage whose held
-route failed six attempts, so it routes every net again; a swap round; a
-second fix stage with margins (55 repeaters, 102 hold cells) and another
-route of every net; a swap round; a last fix stage among held nets (14
-repeaters, 22 hold cells); a closing stage among held nets (3 slew
-repeaters, 20 repeaters at slice inputs with slow edges and little slack,
-4 load-enable buffers moved to their loads, routed clean in six attempts);
-and a swap round that judges the core inputs as flat timing does (12 SLVT
-swaps on three capture-bus inputs). Against the frozen top: 237 cells added, 128 resized, 4 moved, none removed, 9,004 nets rerouted, logic, ports, pins, pin order, outline and clock tree unchanged.
+The top's kit-update ECO (`make top-kit-eco`, eight stages in
+`eco/top_eco.mk`) signs off on the updated kit as the make files build it
+(SIGNOFF PASS, 31 checks, `runs/top_rebuild.rst`): no banned instance was
+found at freeze; then 11 drivers resized for slew; a fix stage with a route
+of every net; a swap round; a second fix stage with margins (54 repeaters,
+41 hold cells) and another route of every net; a swap round; a last fix
+stage among held nets (13 repeaters); a closing stage among held nets (2
+slew repeaters and 14 repeaters at slice inputs with slow edges); and a
+swap round that judges the core inputs as flat timing does (125 swaps).
+Against the frozen top: 137 cells added, 187 resized, none moved or
+removed, 9,130 nets rerouted; logic, ports, pins, pin order, outline and
+clock tree unchanged. The stages were written on release 1.1's kept top,
+whose kit-update ECO signed off too, also with `--release`
+(`runs/top_kit_eco.rst`).
 
 Open:
-- The kit-update ECO of the make files' top. Its eight stages were written
-  for the kept top; on the rebuilt top the first found no banned instance
-  and the second (a route of every net) was running when this README was
-  written (`runs/top_rebuild.rst`). Until it closes and signs off, the
-  kit-update state of the top is signed off only on the kept top, which the
-  make files no longer build, and no release follows release 1.1.
-- `make signoff` whole from a clean checkout on an empty folder: its frozen
-  parts and the slice's kit-update ECO ran there as their own targets
-  (SIGNOFF PASS each, flat timing at freeze PASS); the top's kit-update part
-  has not.
+- `make signoff` whole from a clean checkout on an empty folder: each of its
+  parts ran in one such checkout as its own make target and passed (the
+  slice's and the top's sign-off at freeze and on the updated kit, flat
+  timing in both states, `make targets`, the top's scan shift); the one
+  command has not run whole (about three and a half hours by its parts' run
+  times here). No
+  release is declared on the rebuilt top until it has, with `--release` on
+  both tops.
+- Hold margins after the kit update are thin: +3.2 ps at FF at the top
+  (`u_fanout_south/row_zone_end` into a scan input) and in flat timing;
+  flat hold at freeze is +0.4 ps into slice 5's input registers.
 - The ECO stages' own settings now go in settings files (`build/settings`,
   commit f3424b9, `make stage-settings-test`); those of stages built before
   were taken in once with the values that their logs show.
 - Slice inputs with slow edges: the slice's Liberty views give each input
   one setup value whatever its slew, so the top's sign-off does not see what
-  a slow edge costs inside the slice. After the kit update 501 slice inputs
+  a slow edge costs inside the slice. On release 1.1's kept top after the kit update, 501 slice inputs
   stood over 300 ps at SS (138 over 600 ps); the closing stage gave a
   repeater to the 20 with under 250 ps of slack in the top's view, which
-  left 459 over 300 ps (113 over 600 ps), and flat timing meets them. The frozen top has such edges too, and its flat
+  left 459 over 300 ps (113 over 600 ps), and flat timing meets them; on
+  the rebuilt top it gave 14 such repeaters, and flat timing meets the rest. The frozen top has such edges too, and its flat
   timing does not miss on them.
-- `signoff run --release`: the frozen slice, the frozen top and the slice's
+- `signoff run --release` (release 1.1's databases; not yet run on the
+  rebuilt top in either state): the frozen slice, the frozen top and the slice's
   kit-update ECO pass it (`build/signoff/slice_release`, SIGNOFF PASS, 29
   checks; `build/signoff/top_v7_release`, SIGNOFF PASS, 30 checks, on the
   same database and configuration as `top_v7`;
