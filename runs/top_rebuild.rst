@@ -362,3 +362,19 @@ cells (1,756 of 10,151), every target met. ``make views-eco`` wrote the
 hand-off views after the kit update from this top and the kit-ECO slice
 (insertion 845.6, 657.6 and 553.9 ps at SS, TT and FF in
 ``pcu_top_*.insertion``).
+
+The project's scripts of ``make signoff`` ran in the same checkout at commit
+0fceaa5 (``make -k targets scan-shift-top scan-shift-top-test``): ``make
+targets`` met every target at both levels; the top's scan shift on the
+frozen top's netlist with the slice's passed (``SCAN-SHIFT PASS 68 chains,
+32816 flops, 668 steps``), and its failing case (two slice chains crossed)
+was rejected as it must be. With this, every part of ``make signoff`` has
+passed in this checkout, each as its own make target; the one command has
+not run whole.
+
+``signoff run --release`` on the rebuilt top, at freeze and after the kit
+update, was started side by side (seven threads each, ``--out`` folders of
+their own) at 15:42; the disk of the machine filled at about 15:55, with
+old folders of earlier runs on it, and both runs were stopped unfinished.
+Neither has a verdict; they are to run again with the whole ``make signoff``.
+A top sign-off folder takes about 5 GB when it ends.
