@@ -178,14 +178,16 @@ signoff:
 
 # Continuous integration
 
-# CI runs as three lanes with eight threads between them. The flow lane takes
-# the critical path on four threads: the slice through placement, its views,
-# the top through placement and the top's checks. The bench lane (three
-# threads) and the check lane (one thread) run the benches first and then wait
-# for the placements that their checks read, so no stage is built twice or by
-# two makes at once. Every make under a lane runs with -j1 and -S, because
-# ORFS hands the steps of a stage to one make as separate goals, which must
-# run in order and stop at the first failure.
+# CI runs as three lanes with twelve threads between them, of the fifteen
+# cores that CI has to itself. The flow lane takes the critical path on four
+# threads, the count that the flow's placement is pinned to: the slice through
+# placement, its views, the top through placement and the top's checks. The
+# bench lane (five threads) and the check lane (three threads) run the benches
+# and their mutants first and then wait for the placements that their checks
+# read, so no stage is built twice or by two makes at once. Every make under
+# a lane runs with -j1 and -S, because ORFS hands the steps of a stage to one
+# make as separate goals, which must run in order and stop at the first
+# failure.
 
 CI_LANES = ci-top ci-early-top ci-checks-top
 CI_MAKE = TIMEFORMAT='$@ took %0R s'; time $(MAKE) -j1 -S --no-print-directory \
@@ -212,17 +214,17 @@ ci-top: ci-top-place
 
 # Bench lane
 ci-bench-top:
-	$(CI_MAKE) SIGNOFF_THREADS=3 bench-top
+	$(CI_MAKE) SIGNOFF_THREADS=5 bench-top
 
 ci-slice: ci-bench-top ci-slice-place
-	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=3 slice-ci slice-check-floorplan-test early-slice
+	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=5 slice-ci slice-check-floorplan-test slice-ci-grid-test early-slice
 
 ci-early-top: ci-slice ci-top-place
-	$(CI_MAKE) SIGNOFF_THREADS=3 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test
+	$(CI_MAKE) SIGNOFF_THREADS=5 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test
 
 # Check lane
 ci-bench-slice:
-	$(CI_MAKE) SIGNOFF_THREADS=1 bench-slice $(CHECKS_RTL)
+	$(CI_MAKE) SIGNOFF_THREADS=3 bench-slice $(CHECKS_RTL)
 
 ci-checks-slice: ci-bench-slice ci-slice-place
 	$(CI_MAKE) CHECKS_THREADS=1 $(CHECKS_SLICE)

@@ -33,7 +33,7 @@ SLICE_PLACE_SCRIPTS = flow/common/scan_insert.tcl flow/common/post_detail_place.
 	flow/pcu_slice/pins.tcl flow/pcu_slice/post_global_place_skip_io.tcl
 
 .PHONY: slice-platform slice-synth slice-floorplan slice-place slice-timing slice-congestion slice-image \
-	slice-check-floorplan slice-check-floorplan-test slice-ci slice-clean
+	slice-check-floorplan slice-check-floorplan-test slice-ci slice-ci-grid-test slice-clean
 
 # Platform copy
 
@@ -106,6 +106,21 @@ slice-check-floorplan-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.t
 		> $(SLICE_WORK)/tests/pin_on_wrong_edge.log 2>&1
 	grep -q "FAIL pins: out_valid is on the south edge" $(SLICE_WORK)/tests/pin_on_wrong_edge.log
 	@echo "check_floorplan.tcl rejects out_valid on the south edge"
+
+# The supply grid check must fail on the placed slice with one VSS rail's
+# vias taken off, in the session whose grid part holds VSS (the second of two),
+# and on a grid part that names no session
+slice-ci-grid-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
+	mkdir -p $(SLICE_WORK)/tests
+	CASE_IN=$< CASE_OUT=$(SLICE_WORK)/tests/grid_rail_cut.odb \
+		$(SLICE_OPENROAD) tests/cases/grid_rail_cut.tcl > $(SLICE_WORK)/tests/grid_rail_cut_case.log 2>&1
+	! CI_DB=$(SLICE_WORK)/tests/grid_rail_cut.odb CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=flow \
+		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=1/2 $(SLICE_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_rail_cut.log 2>&1
+	grep -q "FAIL supply: VSS fails check_power_grid" $(SLICE_WORK)/tests/grid_rail_cut.log
+	! CI_DB=$< CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=flow \
+		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=2/2 $(SLICE_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_part.log 2>&1
+	grep -q "FAIL setup: CI_GRID_PART is 2/2" $(SLICE_WORK)/tests/grid_part.log
+	@echo "ci_checks.tcl rejects a VSS rail without vias and a grid part beyond the count"
 
 # CI: the slice through placement; the constraints in every mode, legal
 # placement, connected supplies, then the floorplan and scan targets. In

@@ -111,22 +111,26 @@ top-image-routed:
 # CI: the top through placement; the constraints in every mode, legal
 # placement and connected supplies. OpenSTA stops the clock at a gate whose
 # test enable is held, so check_setup is left out in shift, where sign-off
-# times the gated registers itself. The three modes run side by side, each in
-# a session of its own with its own log, since CI waits for them last; each
-# log is printed whole, and any session that fails fails the target.
+# times the gated registers itself. The supply grid check takes most of the
+# time, so the flow session checks the first of the two supply nets (VDD) and
+# a fourth session the second (VSS). The four sessions run side by side, each
+# with its own log, since CI waits for them last; each log is printed whole,
+# and any session that fails fails the target.
 
 top-ci: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
-	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=flow CI_SETUP=1 CI_LAYOUT=1 \
+	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=flow CI_SETUP=1 CI_LAYOUT=1 CI_GRID_PART=0/2 \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_flow.log 2>&1 & flow=$$!; \
+	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=flow CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=1/2 \
+		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_grid.log 2>&1 & grid=$$!; \
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=func CI_SETUP=1 CI_LAYOUT=0 CI_CUT_FROM="scan_in*" \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_func.log 2>&1 & func=$$!; \
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=shift CI_SETUP=0 CI_LAYOUT=0 \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_shift.log 2>&1 & shift=$$!; \
 	status=0; \
-	for mode in flow func shift; do \
-		eval job=\$$$$mode; \
+	for session in flow grid func shift; do \
+		eval job=\$$$$session; \
 		if wait $$job; then result=passed; else result=FAILED; status=1; fi; \
-		cat $(TOP_WORK)/ci_$$mode.log; echo "top-ci: session of mode $$mode $$result"; \
+		cat $(TOP_WORK)/ci_$$session.log; echo "top-ci: session $$session $$result"; \
 	done; \
 	exit $$status
 

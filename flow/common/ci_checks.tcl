@@ -3,9 +3,12 @@
 #
 # Environment: CI_DB (placed .odb), CI_VARS (the flow's vars.tcl from make
 # vars), CI_SDC (constraints), CI_MODE (the SIGNOFF_MODE to read them in),
-# CI_SETUP (0 or 1, run check_setup), CI_LAYOUT (0 or 1); optional CI_CUT_FROM
-# (port patterns whose paths the mode cuts by a false path). Exits 1 on any
-# failure.
+# CI_SETUP (0 or 1, run check_setup), CI_LAYOUT (0, 1, or grid for the
+# supply grid alone); optional CI_CUT_FROM (port patterns whose paths the mode
+# cuts by a false path) and CI_GRID_PART (I/N: the grid check takes the
+# supply nets whose place in the sorted list of supply nets is I modulo N, so
+# that N sessions side by side check every supply net once; default 0/1, all
+# of them). Exits 1 on any failure, also where a part holds no supply net.
 
 foreach var {CI_DB CI_VARS CI_SDC CI_MODE CI_SETUP CI_LAYOUT} {
   if {![info exists ::env($var)]} {
@@ -17,6 +20,15 @@ set db_file $::env(CI_DB)
 set sdc_file $::env(CI_SDC)
 set mode $::env(CI_MODE)
 set layout $::env(CI_LAYOUT)
+if {$layout ni {0 1 grid}} {
+  puts "FAIL setup: CI_LAYOUT is $layout, not 0, 1 or grid"
+  exit 1
+}
+set grid_part [expr {[info exists ::env(CI_GRID_PART)] ? $::env(CI_GRID_PART) : "0/1"}]
+if {![regexp {^(\d+)/(\d+)$} $grid_part -> grid_index grid_count] || $grid_count < 1 || $grid_index >= $grid_count} {
+  puts "FAIL setup: CI_GRID_PART is $grid_part, not I/N with I below N"
+  exit 1
+}
 source $::env(CI_VARS)
 
 set failures 0
@@ -111,7 +123,7 @@ if {!$failures} {
   puts "PASS sdc: $mode constraints read cleanly[expr {$::env(CI_SETUP) ? " and check_setup is clean" : ""}]"
 }
 
-if {$layout} {
+if {$layout == 1} {
   # Placement, macros included
   if {[catch {check_placement -verbose} error]} {
     fail placement $error
@@ -119,7 +131,7 @@ if {$layout} {
     puts "PASS placement: check_placement is clean"
   }
 
-  # Supply pins and grid
+  # Supply pins
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -136,9 +148,28 @@ if {$layout} {
   if {$open} {
     fail supply "$open supply pins in all are on no net"
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    set ::supply_net [$net getName]
+}
+
+if {$layout ne "0"} {
+  # Supply grid: this session's part of the sorted supply nets
+  set supplies {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies [$net getName]
+    }
+  }
+  set part {}
+  set position 0
+  foreach name [lsort $supplies] {
+    if {$position % $grid_count == $grid_index} {
+      lappend part $name
+    }
+    incr position
+  }
+  if {![llength $part]} {
+    fail supply "grid part $grid_part holds none of the [llength $supplies] supply nets"
+  }
+  foreach ::supply_net $part {
     with_output_to_variable grid_log {
       if {[catch {check_power_grid -net $::supply_net} error]} {
         puts "ERROR $error"
@@ -148,7 +179,7 @@ if {$layout} {
       set unconnected [regexp -all {Unconnected} $grid_log]
       fail supply "$::supply_net fails check_power_grid, $unconnected unconnected shapes or instances"
     } else {
-      puts "PASS supply: $::supply_net passes check_power_grid"
+      puts "PASS supply: $::supply_net passes check_power_grid (grid part $grid_part of [llength $supplies] supply nets)"
     }
   }
 }

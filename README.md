@@ -237,7 +237,7 @@ stages whose inputs changed.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on eight threads, the top's three check sessions and the slice's three timing views side by side (1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
