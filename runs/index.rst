@@ -561,3 +561,51 @@ estimates. Records of the runs that decided something are beside this table.
      - -
      - -
      - ``flat_timing.rst``, ``top_rebuild.rst``
+   * - first whole ``make signoff`` on the rebuild, ``--record``
+     - cdd9dd1
+     - slice and top
+     - four sign-offs, flat timing and scripts: all PASS but the top's
+       kit-update ECO, whose run the out-of-memory killer stopped beside two
+       ``--release`` runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_rebuild.rst``
+   * - ``signoff run --release``, rebuilt top at freeze
+     - cdd9dd1
+     - top
+     - first try FAIL (``levels``, ``record``: started while the slice's
+       sign-off folder was being written); again SIGNOFF PASS, 30 checks
+     - +57.3
+     - 0
+     - +4.9 (FF)
+     - -
+     - deck passes
+     - 295,281
+     - ``top_rebuild.rst``
+   * - ``signoff run --release``, rebuilt top after the kit update
+     - cdd9dd1
+     - top
+     - SIGNOFF PASS, 32 checks, on the updated kit
+     - +6.0
+     - 0
+     - +3.2 (FF)
+     - -
+     - deck passes
+     - 295,281
+     - ``top_rebuild.rst``
+   * - second whole ``make signoff`` on the rebuild, ``--record``
+     - cdd9dd1
+     - slice and top
+     - SIGNOFF PASS at both levels in both states; flat timing, targets and
+       scan shift pass; record unchanged
+     - +6.0
+     - 0
+     - +0.4 (FF, flat)
+     - -
+     - deck passes, routing 0 markers
+     - 295,281
+     - ``top_rebuild.rst``

@@ -378,3 +378,70 @@ their own) at 15:42; the disk of the machine filled at about 15:55, with
 old folders of earlier runs on it, and both runs were stopped unfinished.
 Neither has a verdict; they are to run again with the whole ``make signoff``.
 A top sign-off folder takes about 5 GB when it ends.
+
+Whole ``make signoff`` and ``--release`` on the rebuilt top
+===========================================================
+
+All runs below are in the rebuild checkout at commit cdd9dd1, whose design,
+flow and sign-off files are those of the release commit; a dry run of each
+part of ``make signoff`` first (a shell that prints each recipe line instead
+of running it) showed that no stage would be built again, so each part
+judged the databases recorded above.
+
+First whole run (16:28 to 18:47, eight threads, ``--record``). The frozen
+slice (SIGNOFF PASS, 28 checks), the frozen top (SIGNOFF PASS, 29 checks) and
+the slice's kit-update ECO (SIGNOFF PASS, 30 checks) passed, and so did flat
+timing at freeze (the figures above), ``make targets`` and the top's scan
+shift with its failing case. Flat timing after the kit update printed
+FLAT-TIMING PASS with the figures above too, but it read the sign-off
+folder of the top run that had been stopped, so it is not counted. The top's kit-update ECO did not end:
+its ``signoff`` process (10.9 GB) was stopped by the kernel's out-of-memory
+killer after 439 s of checks, since the two ``--release`` runs below ran on
+the machine at the same time (three top sign-offs in 47 GB). The make
+printed ``sign-off exit codes: slice 0, top 0, on the updated kit slice 0
+and top 2, project scripts 0``. That top had passed every check it reached.
+
+``signoff run --release`` of the frozen top, first try (16:29, six threads,
+beside the whole run): SIGNOFF FAIL on ``levels`` (``pcu_slice: no run of
+its own has judged this GDS``) and ``record`` (``power_mw: 11.471, recorded
+as 483.01``). Cause: the whole run had just started the slice's sign-off,
+which empties ``build/signoff/slice``, and the top's run reads the slice's
+verdict and power from there as it starts. Every other check passed. A top
+run must not start while its slice's sign-off folder is being written.
+
+``signoff run --release`` again, each once the slice's sign-off that it
+reads had ended (17:52, six threads each, side by side):
+
+.. code-block:: text
+
+   SIGNOFF PASS pcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pcu_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Both ``record`` checks passed (20 of 20 figures within their bounds of
+``runs/signoff.csv``): at freeze setup +57.3 ps, hold +4.9 ps, 483.0 mW
+(estimate), cell area 1,428.6 um2; after the kit update setup +6.0 ps, hold
++3.2 ps, 484.6 mW (estimate), cell area 1,442.8 um2. ``drc`` took 3,826 s
+of each run.
+
+Second whole run (18:48 to 21:31, eight threads, ``--record``), with the
+two ``--release`` runs ending at about 19:05 and a CI run beside it from
+19:05 to 19:24:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pcu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS pcu_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+   FLAT-TIMING PASS   (freeze: setup +8.5 ps SS, hold +0.4 ps FF)
+   FLAT-TIMING PASS   (kit update: setup +12.7 ps SS, hold +3.2 ps FF)
+   targets pcu_slice: all targets met
+   targets pcu_top: all targets met
+   SCAN-SHIFT PASS 68 chains, 32816 flops, 668 steps
+   scan_shift.py rejects the top with two slice chains crossed
+   sign-off exit codes: slice 0, top 0, on the updated kit slice 0 and top 0, project scripts 0
+
+The four ``--record`` runs left ``runs/signoff.csv`` unchanged. So one
+``make signoff`` gives SIGNOFF PASS at both levels in both states, and flat
+timing and the project's scripts pass, on the top that the make files build
+from an empty folder. Release 1.2 is declared on it.

@@ -26,36 +26,35 @@ the south centre. Supply wiring is hidden in both pictures.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1` (its message begins "Release 1.1").
+Release 1.2 is the commit tagged `v1.2` (its message begins "Release 1.2").
 It hands over both levels at frozen sign-off and after the kit update
-(`make views`), with these verdicts of `signoff run`:
+(`make views`), as the committed make files build them from an empty build
+folder (`runs/top_rebuild.rst`), with these verdicts of `signoff run`:
 
 | level | at freeze | after the kit update |
 |---|---|---|
-| `pcu_slice` | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` |
-| `pcu_top` | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` (32 checks with the record, `build/signoff/top_eco_release`) |
+| `pcu_slice` | SIGNOFF PASS (28 checks; with `--release` at release 1.1, on the same database) | SIGNOFF PASS (30 checks; with `--release` at release 1.1, on the same database) |
+| `pcu_top` | SIGNOFF PASS (29 checks), also with `--release` (30 checks, `build/signoff/top_release` of the rebuild) | SIGNOFF PASS (31 checks with the record), also with `--release` (32 checks, `build/signoff/top_eco_release`) |
 
-Flat timing across both levels passes at SS and FF in both modes after the
-kit update (worst setup +7.0 ps, worst hold +1.4 ps) and misses setup at SS
-in `func` at freeze (-41.1 ps, paths from `env_ready`). So both levels are
-signed off in both states; flat timing is met after the kit update and open
-at freeze, listed below with its cause.
+One `make SIGNOFF_RECORD=--record signoff` in the rebuild checkout at commit
+cdd9dd1, whose design, flow and sign-off files are those of this commit,
+ran whole from 18:48 to 21:31 on 28 December and printed `sign-off exit
+codes: slice 0, top 0, on the updated kit slice 0 and top 0, project
+scripts 0`, with SIGNOFF PASS at both levels in both states. Flat timing across both levels passes at SS and FF in both modes
+in both states (worst setup +8.5 ps at freeze and +12.7 ps after the kit
+update, worst hold +0.4 ps and +3.2 ps), and so do the project's own
+scripts. So both levels are signed off in both states and closed in flat
+timing. The slice's databases are byte for byte those that release 1.1
+signed off, also with `--release`.
 
-Release 1.0 (tag `v1.0`) handed over the same frozen state, and a top after
-the kit update that was not signed off (two pins over the slew limit at SS)
-and missed flat timing by 62.3 ps. Release 1.1 adds two stages to the top's
-kit-update ECO that close both (`runs/top_kit_eco.rst`).
-
-Since release 1.1 no release has been declared. Release 1.1's top was not
-what its make files build from an empty folder. The top that they build now
-(`runs/top_rebuild.rst`) signs off at freeze (SIGNOFF PASS, 29 checks,
-commit 3e5dc62) and after its kit-update ECO on the updated kit (SIGNOFF
-PASS, 31 checks, commit 0fceaa5), and passes flat timing in both states at
-SS and FF in both modes. So both levels are signed off in both states and
-closed in flat timing, as the make files build them. Each part of `make
-signoff` ran as its own make target in one checkout with an empty build
-folder; the one command has not yet run whole there, nor `--release` on
-the rebuilt top, so no release is declared on it yet.
+Release 1.1 (tag `v1.1`) handed over the same slice and a top that the make
+files no longer build (the kept top): it signed off in both states, also
+with `--release`, but missed flat timing at SS in `func` at freeze by 41.1
+ps (paths from `env_ready`). Release 1.0 (tag `v1.0`) handed over the same
+frozen state, and a top after the kit update that was not signed off (two
+pins over the slew limit at SS) and missed flat timing by 62.3 ps; release
+1.1 added two stages to the top's kit-update ECO that closed both
+(`runs/top_kit_eco.rst`).
 
 ## Targets and results
 
@@ -111,9 +110,11 @@ onward. The top's figures on the updated kit come from the whole sign-off
 of the rebuilt top's kit-update ECO (`kit_eco_flat`, commit 0fceaa5, every
 stage at six threads, `runs/top_rebuild.rst`), and the flat ones after the
 kit update from that run's netlist and extraction with the slice's kit-ECO
-sign-off. `make signoff` has not run whole in one go on the rebuild; each of
-its parts ran there as its own make target (the four sign-offs, both flat
-timing runs, `make targets` and the top's scan shift).
+sign-off. One whole `make signoff` at commit cdd9dd1 gave all of these
+again (SIGNOFF PASS at both levels in both states, flat timing and the
+project's scripts passed, the record unchanged; `runs/top_rebuild.rst`);
+its first try had lost the top's kit-update sign-off to the out-of-memory
+killer, with two `--release` runs beside it.
 
 ## What is closed and what is open
 
@@ -174,14 +175,10 @@ whose kit-update ECO signed off too, also with `--release`
 (`runs/top_kit_eco.rst`).
 
 Open:
-- `make signoff` whole from a clean checkout on an empty folder: each of its
-  parts ran in one such checkout as its own make target and passed (the
-  slice's and the top's sign-off at freeze and on the updated kit, flat
-  timing in both states, `make targets`, the top's scan shift); the one
-  command has not run whole (about three and a half hours by its parts' run
-  times here). No
-  release is declared on the rebuilt top until it has, with `--release` on
-  both tops.
+- Runs beside one another: three top sign-offs at once exceed the machine's
+  47 GB, and a top's run must not start while its slice's sign-off folder is
+  being written (`runs/top_rebuild.rst`). `make signoff` runs its parts one
+  after another, so it meets neither alone.
 - Hold margins after the kit update are thin: +3.2 ps at FF at the top
   (`u_fanout_south/row_zone_end` into a scan input) and in flat timing;
   flat hold at freeze is +0.4 ps into slice 5's input registers.
@@ -196,15 +193,12 @@ Open:
   left 459 over 300 ps (113 over 600 ps), and flat timing meets them; on
   the rebuilt top it gave 14 such repeaters, and flat timing meets the rest. The frozen top has such edges too, and its flat
   timing does not miss on them.
-- `signoff run --release` (release 1.1's databases; not yet run on the
-  rebuilt top in either state): the frozen slice, the frozen top and the slice's
-  kit-update ECO pass it (`build/signoff/slice_release`, SIGNOFF PASS, 29
-  checks; `build/signoff/top_v7_release`, SIGNOFF PASS, 30 checks, on the
-  same database and configuration as `top_v7`;
-  `build/signoff/slice_eco_release`, SIGNOFF PASS, 31 checks). The top's
-  kit-update ECO passes it too (`build/signoff/top_eco_release`, SIGNOFF
-  PASS, 32 checks; sign-off refuses `--record` beside `--release`, so the
-  record comes from the run before it, `build/signoff/top_eco_flat`).
+- `signoff run --release`: on the rebuilt top at freeze and after the kit
+  update it passes (30 and 32 checks, `runs/top_rebuild.rst`); a first try
+  at freeze failed `levels` and `record` because it started while the slice's
+  sign-off folder that it reads was being written again. The frozen slice
+  and its kit-update ECO passed it at release 1.1 (29 and 31 checks) on the
+  same databases, and it was not run on them again.
 - CI: release 1.0, as committed before these CI lines were written into
   the README, passed on a clean clone with an empty HOME in 715 s with
   nothing else running (load
@@ -214,7 +208,7 @@ Open:
   its end), and its code (a0a8faa) in 1,069 s beside an eight-thread
   sign-off run. Commit b5bb7c5, with the content stamps, passed in 1,165 s
   beside a sign-off run and the rebuild from empty (load average 13 on 15
-  cores), and a48b977 in 1,230 s beside the rebuild (load average 5 to 6). Commit de46ef6, with the stage-settings test, passed in 1,276 s beside the rebuilt top's six-thread kit-update ECO (load average 4 to 6 at its end). Earlier runs took 1,257 s (3c3f8c6)
+  cores), and a48b977 in 1,230 s beside the rebuild (load average 5 to 6). Commit de46ef6, with the stage-settings test, passed in 1,276 s beside the rebuilt top's six-thread kit-update ECO (load average 4 to 6 at its end). CI at the last two landings took 1,421 s and 1,455 s, over the 20 minutes; its critical path is the flow lane (slice placement, top placement, top checks), and the top's checks spent most of their time in the supply grid check of both nets in one session (242 s of ci-top for release 1.1). Commit 7dc80b9 checks each supply net in a session of its own and gives the bench lanes five and three threads: on a clean clone with an empty HOME, at nice 10 beside the frozen top's eight-thread sign-off (load average 12), it passed in 1,091 s, with ci-top at 110 s, the top's bench and mutants at 525 s (738 s for release 1.1) and the slice's at 229 s (499 s); slice placement took 614 s there against 412 s for release 1.1. Its time with the machine to itself was not measured. Earlier runs took 1,257 s (3c3f8c6)
   and 1,221 s (3455711), before the top's check sessions and the slice's
   timing views went side by side, and 1,508 s (c9e5f85) beside an
   eight-thread route. Since the same steps took up to 2.3 times as long with
