@@ -445,3 +445,9 @@ The four ``--record`` runs left ``runs/signoff.csv`` unchanged. So one
 ``make signoff`` gives SIGNOFF PASS at both levels in both states, and flat
 timing and the project's scripts pass, on the top that the make files build
 from an empty folder. Release 1.2 is declared on it.
+
+The release commit (67a3d52) differs from cdd9dd1 in CI recipes, a CI check
+and its failing case, and documents. The same dry run of each part of
+``make signoff`` in the rebuild checkout at 67a3d52 listed only the sign-off
+runs and the project's scripts, which always run, and no stage to build
+again.
