@@ -334,8 +334,8 @@ Top clock trunk
 ---------------
 
 The top's own registers sit in thin strips and channels, where the stock tree
-builder left 400 ps of skew, so we build the trunk by hand
-(``flow/pcu_top/clock_tree.tcl``, ``runs/top_clock_trunk.rst``). A root buffer
+builder left 400 ps of skew, so ``flow/pcu_top/clock_tree.tcl`` builds the
+trunk before the tree builder runs (``runs/top_clock_trunk.rst``). A root buffer
 at ``clk`` drives two spines along the south strip, up the central channel and
 along the middle channel and north strip. One spine feeds a buffer beside each
 slice's ``clk`` pin, with no tree below it. The other feeds the register taps
@@ -531,7 +531,7 @@ its channels up to a slice width away. On the second routes the slice used all
 of its 400 ps on its inputs, much of it in hold buffers for the 0 ps minimum,
 and about 200 ps on its outputs. With the trunk trimmed, the top's worst slice
 input would need about 530 to 595 ps, which is an estimate from instance
-derates in our own session and not from sign-off (``runs/top_timing_paths.rst``).
+derates in a separate openroad session and not from sign-off (``runs/top_timing_paths.rst``).
 The signed-off slice's worst setup path is an input (``coef_row[2]`` to
 ``coef_row_q[2]``, +7.8 ps at SS).
 

@@ -5,7 +5,8 @@ Kit update
 The kit update lands after the frozen design signs off. It bans the SLVT
 flip-flops and the lowest-drive XOR and XNOR cells (``XOR2xp5`` and
 ``XNOR2xp5``) in every Vt, and raises the wire capacitance of M1 to M4 by 12% in
-both the layer RC and the extraction rules. We never edit the installed kit.
+both the layer RC and the extraction rules. The installed kit itself is left
+unchanged.
 ``make kit-update`` copies the installed ASAP7 platform to
 ``build/platform_eco/asap7`` with ``flow/common/make_platform.sh``, as the flow
 makes its own copy, and ``eco/kit_update.py`` then rewrites three files of the
@@ -58,7 +59,7 @@ families fall as follows.
      - none (LEF only)
      - yes
      - two-bit flip-flops by name. The flow cannot place them without Liberty,
-       so the ban only catches one added by hand.
+       so the ban only catches one instantiated by name.
    * - scan flops ``SDF*``
      - ``ff``
      - yes

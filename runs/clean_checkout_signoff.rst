@@ -5,7 +5,7 @@ Sign-off from a clean checkout
 ``make signoff`` runs ``signoff run`` whole on both levels at freeze and on
 the kit-update ECO of both, then flat timing of both states, ``make targets``
 and the top's scan shift. Until now every sign-off figure came from runs
-started by hand on this machine's build folder, with ``-o`` flags that kept
+started one by one on this machine's build folder, with ``-o`` flags that kept
 make off stages whose scripts had new dates. This record covers the change
 that lets make judge stages by content, the run of ``make signoff`` from a
 clean checkout that followed it, and a rebuild from an empty build folder
@@ -50,8 +50,8 @@ a48b977 in 1,230 s beside the rebuild (load average 5 to 6).
 Taking in the kept build folder
 ===============================
 
-The build folder's stage results were taken in once, by hand, when the
-stamps came in:
+The build folder's stage results were taken in once, by the steps below, when
+the stamps came in:
 
 #. A stamp was written for every committed file under ``flow``, ``eco``,
    ``constraints``, ``rtl``, ``tests``, ``scripts`` and ``designs``, from
@@ -89,8 +89,8 @@ committed scripts make. What is known against it:
 - The top's routing ECO, swap ECO and fix stage ran at eight threads
   (``Using 8 thread(s)`` in their logs), where ``TOP_THREADS`` defaults to
   four; the stages of the top's kit-update ECO ran at three, four and eight
-  threads, where ``TOP_KIT_ECO_THREADS`` defaults to three, and the sixth (``kit_eco_final``) took its attempts 7 to 9 by
-  hand (``top_kit_eco.rst``). The make files now pin no count per stage
+  threads, where ``TOP_KIT_ECO_THREADS`` defaults to three, and the sixth (``kit_eco_final``) ran its attempts 7 to 9
+  outside make, with the stage's commands (``top_kit_eco.rst``). The make files now pin no count per stage
   beyond their defaults.
 - The kept top's placement is older than the commits of later changes to
   its placement hooks and constraints, and a rebuild from empty does not

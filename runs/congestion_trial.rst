@@ -5,14 +5,14 @@ Slice congestion: lanes held in place
 The placed slice has 1,104 global-route overflow that more iterations do not
 clear. Nearly all of it lies in g-cells with no capacity over the inner
 north-west line-store macro, and the placer puts the lane logic west and east
-of the SRAM block rather than in the north centre. We synthesized the slice
-hierarchically so that every cell of a lane keeps its lane's name, held the
-lanes in a north-centre region during global placement, and judged the result
-at global placement and global routing. We took the floorplan and the flow
-otherwise unchanged, with four threads.
+of the SRAM block rather than in the north centre. For these trials the slice
+was synthesized hierarchically so that every cell of a lane keeps its lane's
+name, the lanes were held in a north-centre region during global placement,
+and the result was judged at global placement and global routing. The
+floorplan and the flow were otherwise unchanged, with four threads.
 
-How we ran it
-=============
+How the trials ran
+==================
 
 Both trials used the slice's make file (``slice-place``, ``slice-timing`` and
 ``slice-congestion``) with a work area of their own, SLICE_THREADS = 4 and
@@ -108,7 +108,7 @@ Global routing, A and B::
 Cause
 =====
 
-In trial A the lanes went exactly where we wanted them, but global placement
+In trial A the lanes went exactly into the region, but global placement
 keeps every cell outside a group out of the region, not only the group inside
 it. The reduction and the FIFO, which are the lanes' only loads, were pushed
 out to the east below the north-east pair (centre near 132, 86 um), and the
@@ -138,7 +138,7 @@ cells to SLVT against 13%.
 Next step
 =========
 
-We are not adopting this trial. The floorplan needs a horizontal route over the
+This trial is not adopted. The floorplan needs a horizontal route over the
 line-store pairs. The simplest is to lower the four line-store macros off the
 north edge by a routing channel (4.32 um gives about 200 tracks on M2 and M4),
 so that nets between the channels and the north centre can cross above them.
@@ -150,8 +150,8 @@ their hierarchy (SYNTH_KEEP_MODULES) so that the rest synthesizes flat.
 Not checked
 ===========
 
-We did not try the lowered line-store pairs, the pair-channel fences or
-SYNTH_KEEP_MODULES. The elaborated module names carry the instance path
+The lowered line-store pairs, the pair-channel fences and
+SYNTH_KEEP_MODULES were not tried. The elaborated module names carry the instance path
 (``pcu_mac_lane$pcu_slice.u_filter.gen_lane[0].u_lane``), so the keep list
 needs checking against them. Trial B ran at a higher target density than the
 others. Clocks were ideal, so hold (-14.5 ps at FF in both trials against

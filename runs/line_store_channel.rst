@@ -5,9 +5,9 @@ Slice: a routing channel north of the line store
 After the congestion trials, the overflow of the placed slice still sat over the
 two inner line-store macros. M1 to M4 are blocked over every macro and M5 runs
 north to south only, so a pair channel could be left only to the south, and the
-nets from the pair channels to the north centre had to cross the macros. We
-lowered all four line-store macros by 4.32 um, one routing channel, so that M2
-and M4 can run east to west above them, and changed nothing else. The floorplan
+nets from the pair channels to the north centre had to cross the macros. All
+four line-store macros were lowered by 4.32 um, one routing channel, so that
+M2 and M4 can run east to west above them, and nothing else was changed. The floorplan
 check now allows the pairs up to 5 um below the north edge.
 
 The run was a clean checkout of the flow with only this change, through
@@ -48,11 +48,11 @@ The run was a clean checkout of the flow with only this change, through
      - 12.7%
 
 The overflow roughly halved and timing is unchanged, so the change is kept. The
-599 that remain are still too many for detailed routing. We have not yet looked
-at where they lie; a wider channel, or a fence that keeps each pair's logic in
+599 that remain are still too many for detailed routing. Where they lie is not
+known yet. A wider channel, or a fence that keeps each pair's logic in
 its pair channel, are the next candidates. The CI checks of constraints,
 placement, supplies, floorplan and scan passed on this placement, as did the
 early sign-off of both levels and the top's placement on the new slice views.
 The top, placed again on those views, has +99.0 ps of setup slack at SS (TNS 0,
-7,003 cells of its own, 19.9% SLVT), against +125.6 ps on the old views. We did
-not read its new worst path.
+7,003 cells of its own, 19.9% SLVT), against +125.6 ps on the old views. Its new
+worst path was not read.

@@ -13,7 +13,7 @@ make room, which it does only when overflow remains:
    [INFO GRT-0102] Start extra iteration 30/30
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_filter.gen_lane\[6\].u_lane.lane_clk
 
-We stopped it there. Nearly every overflowing g-cell (673 of 693) had no
+The run was stopped there. Nearly every overflowing g-cell (673 of 693) had no
 horizontal capacity at all, and all lay over the inner macro of the west pair
 (x 20 to 50 um, y 100 to 125 um) and in the north channel above it. Only 22 nets
 passed there. Tracing them through the netlist showed the read select in the
@@ -25,8 +25,8 @@ lanes, placed in the pockets west and east of the history block, crossed the
 same gap. So the plan's arrangement (pairs facing each other in the north
 corners) left those buses no legal way east.
 
-The core is 172.8 um high, more than the two 84 um macros need, so we stacked
-each pair as a column along the west or east edge, mirrored on the west, so
+The core is 172.8 um high, more than the two 84 um macros need, so each pair
+was stacked as a column along the west or east edge, mirrored on the west, so
 that both macros face the core over their whole height. Nothing else changed:
 same netlist, core, SRAM block and settings. The pockets beside the history
 block now open to the north over 25 um instead of 3.5 um. The run was

@@ -2,7 +2,7 @@
 First placement of both levels
 ==============================
 
-We took both levels through detailed placement on the real RTL at 1.0 GHz, with
+Both levels were taken through detailed placement on the real RTL at 1.0 GHz, with
 scan flops swapped in and chains stitched, the RTL's clock gates, 5% OCV and the
 30 ps setup uncertainty. Clocks are ideal and parasitics come from placement, so
 hold is not judged yet. The figures below were measured again on a clean checkout
@@ -23,8 +23,9 @@ The first floorplan put the block flush with the south edge around a narrow
 spine. Global routing after placement overflowed badly, because every pin of the
 block opens onto the spine, M1 to M4 are blocked over the macros and M5 runs only
 north to south, so the logic west and east of the block had almost no way to the
-spine. We widened the spine to 17.28 um, lifted the block onto a 10.8 um channel
-along the south edge and put the coefficient pins at the spine's mouth.
+spine. The spine was widened to 17.28 um, the block was lifted onto a 10.8 um
+channel along the south edge, and the coefficient pins were put at the spine's
+mouth.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,8 @@ The remaining overflow sits where nets cross the inner north-west line-store
 macro and the harmonic column. The placer puts lane logic west and east of the
 block rather than in the north centre. Holding only the lane registers in a
 north-centre region made it far worse (212,831), because flat synthesis keeps
-only register names and the lanes' logic was pulled apart from them, so we took
-that region out again. Lowering the line store by one routing channel later
+only register names and the lanes' logic was pulled apart from them, so that
+region was taken out again. Lowering the line store by one routing channel later
 halved it (``line_store_channel.rst``).
 
 The CI supply check found that buffers added by placement repair were on no

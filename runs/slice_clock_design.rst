@@ -8,10 +8,10 @@ one cause. The tree builder hung the input registers' leaves
 (``clknet_leaf_0``, ``_1`` and ``_74``) on one 107 um level-3 net driven from
 the core centre, so those port registers arrived 45 ps late (port register
 skew 71.5 ps, input hold -15.8 ps at FF), and it put ``cfg_shift_harm_q[2]``
-straight on that net (clock slew 156.8 ps at TT). We now build the upper tree
-ourselves and leave only the local trees to the tree builder
-(``flow/pcu_slice/clock_tree.tcl``, with the balancing in
-``flow/common/clock_balance.tcl``).
+straight on that net (clock slew 156.8 ps at TT). The upper tree is now built
+by ``flow/pcu_slice/clock_tree.tcl`` (with the balancing in
+``flow/common/clock_balance.tcl``), and only the local trees are left to the
+tree builder.
 
 Plan
 ====
@@ -47,8 +47,8 @@ SRAM clock
 ==========
 
 The SRAMs' inputs need 50 ps of hold at every corner, so the stock tree put
-most of its hold buffers on the SRAMs' data and address pins. We measured the
-setup cost first, on the routed slice of flow c34520a at SS and FF with its
+most of its hold buffers on the SRAMs' data and address pins. The setup cost
+was measured first, on the routed slice of flow c34520a at SS and FF with its
 extracted parasitics:
 
 .. list-table::
@@ -70,9 +70,9 @@ out of them at 100 ps or more.
 Hold margin
 ===========
 
-The hold margin was a blanket 25 ps. We compared the flow's hold slack at
-global route (``estimate_parasitics -global_routing`` on the routed slice of
-flow c34520a) with sign-off's extracted slack at FF, endpoint by endpoint, over
+The hold margin was a blanket 25 ps. The flow's hold slack at global route
+(``estimate_parasitics -global_routing`` on the routed slice of flow c34520a)
+was compared with sign-off's extracted slack at FF, endpoint by endpoint, over
 the 6,556 endpoints with less than 60 ps of hold at sign-off. The flow saw up
 to 31.0 ps more slack than sign-off on 99% of them (mean -0.5 ps, 95th
 percentile 12.7 ps, worst 106.8 ps, on the long level-3 clock net above).

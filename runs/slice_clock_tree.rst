@@ -34,7 +34,7 @@ worst path showed why:
 
 That leaf buffer stood at x = 82 um in the SRAM block's spine, and its 16
 registers at x = 38 to 42 um, on the far side of the harmonic macros, so the
-leaf net went round the block with 300 ps of slew at FF. We stopped the run,
+leaf net went round the block with 300 ps of slew at FF. The run was stopped,
 and ``flow/common/clock_leaves.tcl`` now moves every leaf buffer that is more
 than 10 um from the centre of its sinks to that centre before legalization, and
 before the SRAMs are attached. It moved 48 leaves. The top runs the same step.

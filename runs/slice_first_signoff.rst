@@ -76,8 +76,8 @@ Causes and the fixes for the next run
   ``check_power_grid`` then finds no rail or strap between the columns joined
   to the supply pins, although every stacked via from M2 to M5 is in place. A
   floorplan with the halo set to zero and nothing else changed, checked the same
-  way, is whole. We did not find why the halo breaks the connection here and
-  not in the earlier floorplan with the pairs.
+  way, is whole. Why the halo breaks the connection here and not in the
+  earlier floorplan with the pairs was not found.
 * Routing. The history macros stand 0.54 um above the coefficient macros.
 * Hold. The flow repaired hold with a 10 ps margin, and the extracted
   parasitics took 8 ps more on scan-shift paths. The margin becomes 25 ps.

@@ -3,10 +3,10 @@ Slice: kit-update ECO
 =======================
 
 The kit update raises M1 to M4 wire capacitance by 12% and bans the SLVT
-flip-flops, ``XOR2xp5`` and ``XNOR2xp5``. We re-closed the signed-off slice
+flip-flops, ``XOR2xp5`` and ``XNOR2xp5``. The signed-off slice
 (``build/pcu_slice/results/asap7/pcu_slice/eco/6_final.odb``, SIGNOFF PASS in
-the record of the planned clock tree) by an ECO on its routed database, and the
-one ECO serves all eight copies in the top. The frozen slice has no banned
+the record of the planned clock tree) was re-closed by an ECO on its routed
+database, and the one ECO serves all eight copies in the top. The frozen slice has no banned
 instance, so the work was all timing and slew.
 
 The stage is ``make slice-kit-eco`` (``eco/eco.mk``). It writes the flow work
@@ -121,7 +121,7 @@ two M2 corners stand 3 nm apart across and 18 nm apart up. The cells of
 ``_00965_`` lie 1.2 um and more from the buffer, so the 0.5 um rule above did
 not free it, and it was held.
 
-We ran ``drt::check_drc`` on a 16 x 14 um box around the marker in the ECO's
+``drt::check_drc`` was run on a 16 x 14 um box around the marker in the ECO's
 database, in a new session each time:
 
 .. list-table::

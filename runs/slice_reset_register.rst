@@ -19,8 +19,8 @@ fan-out buffer with 4.9 ps to spare:
 
 Every register of the slice reads the reset, so this net has the largest
 fan-out of the slice, and the margin would not have survived the clock tree and
-routing. We added one flop at the slice's edge (``rst_q_n`` in ``pcu_slice``)
-and reset all logic from it. The slice now enters and leaves reset one edge
+routing. One flop was added at the slice's edge (``rst_q_n`` in ``pcu_slice``),
+and all logic is reset from it. The slice now enters and leaves reset one edge
 after its ``rst_n``. The top raises ``bf_ready`` one cycle after the slices'
 reset input at the earliest, and a beat passes two more registers before it
 reaches a slice, so the top needed no change. The slice testbench and the

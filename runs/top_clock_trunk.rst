@@ -1,6 +1,6 @@
-=============================
-Top: a clock trunk of our own
-=============================
+===========================
+Top: a scripted clock trunk
+===========================
 
 The top's registers live only in its strips and channels: the fan-out,
 gather and sequencer rows along the south strip, the middle channel and the

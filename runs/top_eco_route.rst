@@ -14,8 +14,8 @@ that changed, and the swap ECO run after it.
 Cause on the capture bus
 ========================
 
-We read the worst setup path at SS and the worst hold path at FF in our own
-session on the base database with the flow's extraction:
+The worst setup path at SS and the worst hold path at FF were read in a
+separate openroad session on the base database, with the flow's extraction:
 
 .. code-block:: text
 
@@ -155,14 +155,14 @@ since each attempt holds the earlier ones' nets. It was changed to list every
 signal net of a marker on a routed net, and run again on the same database
 (195 markers). Every attempt after that ended clean in the router and left
 fewer markers on a fresh check, but each also made a few new corner spacings
-against the nets it held. We stopped after attempt 5 for time, so the
-route that goes on carries 26 markers on routed nets (15 M3 corner spacings
+against the nets it held. The series was stopped after attempt 5 for time, so
+the route that goes on carries 26 markers on routed nets (15 M3 corner spacings
 along the top edge of the middle channel, the rest M2 and M4 corner spacing
 and end-of-line keep-out).
 
 The make target runs the attempts and checks in a loop. In this run the loop
 ran attempt 1, the first check and attempt 2; attempts 3 to 5 and their checks
-were run by hand with the same scripts, after the check was changed as above.
+ran outside make with the same scripts, after the check was changed as above.
 
 Swap ECO after it
 =================
@@ -248,8 +248,8 @@ What failed or was not run
 
 * The routing ECO repaired on placement estimates for every net, so its own
   figures (+5.3 and +5.2 ps) were far from the extraction's (-26.9 and
-  -12.5 ps on the routed result, read in our own session); the swap ECO made
-  up the difference.
+  -12.5 ps on the routed result, read in a separate openroad session); the swap
+  ECO made up the difference.
 * The route was stopped after five attempts with 26 markers left. A sixth
   attempt ran beside the sign-off on the fifth one's route, with every net
   that has metal within 0.5 um of a marker routed too (``CHECK_NEAR=0.5``,
@@ -272,9 +272,9 @@ ones. Routing every net together removes the held metal altogether. A plain
 ``detailed_route`` in a fresh session on the fifth attempt's database, with
 the 35 marker nets' wires taken off and nothing held, confirmed that the
 router then routes every net anew: it assigned tracks to some 85,000 wires, as
-in a first route, and its first pass would have taken about half an hour. We
-stopped that trial, since the stage's own edits had to change first (below),
-and put the route of every net into the stage.
+in a first route, and its first pass would have taken about half an hour. That
+trial was stopped, since the stage's own edits had to change first (below),
+and the route of every net was put into the stage.
 
 The stage (``flow/pcu_top/eco_route.tcl``, ``make top-eco-route``) now:
 

@@ -15,7 +15,7 @@ threads, on the signed-off slice's views.
 The routed lag
 ==============
 
-We read the tap arrivals of the fourth route three ways in our own openroad
+The tap arrivals of the fourth route were read three ways in separate openroad
 sessions: on its tree database with placement parasitics (the trim's own
 estimate, M5 clock wires), after a global route of that database with its
 parasitics, and on the routed database with the flow's extraction. Sign-off's
@@ -65,8 +65,8 @@ in both the global and the detailed route. Their delays at SS:
      - 51.0 ps
 
 The extracted nets have 2.5 to 2.6 kOhm and 22 to 27 fF each, about what the
-layer's figures give, so we did not find why the extracted delays spread so
-far. The slice taps, whose trunk runs on shorter M4 and M5 segments, moved by
+layer's figures give, so the cause of the spread in the extracted delays was
+not found. The slice taps, whose trunk runs on shorter M4 and M5 segments, moved by
 -31 to +95 ps, tap by tap.
 
 Changes
@@ -229,7 +229,7 @@ not have access point``, on an untouched net next to a new cell, as the
 closing notes of sign-off describe. With that net's wires removed as well,
 the second run went on, but its first pass worked over the whole die and its
 violations grew (3,397 at 60%, 4,248 at 70%, 35 minutes in, with other runs
-on the machine), so we stopped it. The slice's kit-update ECO met the same
+on the machine), so it was stopped. The slice's kit-update ECO met the same
 behaviour and now routes only the changed nets, with every other net held as
 fixed metal (``runs/slice_kit_eco.rst``); that is the next attempt here. Until
 then the swap ECO starts from the routed base (``TOP_ECO_INPUT``).

@@ -65,9 +65,9 @@ Pins spread
 ===========
 
 The 90 pins of the south edge's middle (register port, framing, ready and
-resets) stood within 40 um of ``clk``. We spread them over 80 um each way
-(``flow/pcu_top/pins.tcl``) and took the top from its floorplan to global route
-again, eight threads, same netlist and views, with nothing else changed:
+resets) stood within 40 um of ``clk``. They were spread over 80 um each way
+(``flow/pcu_top/pins.tcl``), and the top was taken from its floorplan to global
+route again, eight threads, same netlist and views, with nothing else changed:
 
 .. list-table::
    :header-rows: 1

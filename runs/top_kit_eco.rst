@@ -114,7 +114,7 @@ sat at seven M2 shorts from the 5th to the 16th iteration:
    Viol/Layer          M2
    Short                7
 
-We stopped it after 55 minutes, since the stage fails on any violation left
+The run was stopped after 55 minutes, since the stage fails on any violation left
 and the router would have run the remaining iterations on the same seven.
 The run that went to GDS therefore sets ``TOP_KIT_ECO_BUFFERS=0`` and
 keeps to swaps, so no wire moved. An earlier try with 40 buffers and without
@@ -466,8 +466,8 @@ um along the south and north edges. The run was stopped there (kept as
 ``kit_eco_final_held``).
 
 To learn whether the fresh-session check is stricter than sign-off, the sixth
-held attempt of the first fix stage (five markers at our check) was judged by
-sign-off's routing check alone (``signoff run signoff/pcu_top_eco.toml --only
+held attempt of the first fix stage (five markers at the fresh-session check)
+was judged by sign-off's routing check alone (``signoff run signoff/pcu_top_eco.toml --only
 routing -D work=build/scratch_held6 -D variant=held6 --out
 build/signoff/held6_routing``):
 
@@ -559,7 +559,7 @@ The setup path is new: the route put the net from ``u_gather/wire9891``
 (``BUFx16f``, SLVT) to ``u_gather/place7849`` on a long, resistive way (46.0
 fF, 220.7 ps from the one to the other at SS), and every gate on the path is
 SLVT already, so no swap mends it. Hold now misses at SS more than at FF,
-where the fix stages had looked: the route moved the south strip's clock
+where the fix stages had judged hold: the route moved the south strip's clock
 taps apart by more at SS.
 
 Last fix stage (variant ``kit_eco_final``)
@@ -815,7 +815,7 @@ placed each repeater at an end of its net's first shape (the capture-bus
 repeater at 412.8 um, 22 um from its driver; the slice 3 repeaters at
 slice 2's pins), which led to the sampled points. The second, with sampled
 points, was stopped in its sixth check, since its third to fifth checks had
-each named two nets at slice 3's pins and the repeat looked exact; the
+each named two nets at slice 3's pins and seemed to repeat exactly. The
 markers had in fact named another pair each time, and this run, which
 repeats it attempt for attempt, came out clean at that check. The third
 sent every net within 1 um of each marker to the next attempt from the

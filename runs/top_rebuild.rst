@@ -109,7 +109,8 @@ Each is a make stage on the route before it, with its own settings file
    undefined corner (STA-0102). In the second the resizer refused the removal
    (``RSZ-0097 ... cannot be removed``) while the script reported it removed,
    and that run was stopped before its route was used; the script now removes
-   the buffer by hand and fails if it stays. The third::
+   the buffer through the database, without the resizer, and fails if it
+   stays. The third::
 
       [INFO FLW-0941] hold_trim: u_gather/hold10379 (BUFx2_ASAP7_75t_SL) removed from a path -5.700 ps short at SS, hold at FF 15.685 ps through it, its delay 9.549 ps
       setup worst slack at slow (ps)           -5.7        7.8

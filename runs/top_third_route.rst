@@ -27,7 +27,7 @@ a 0.078 um cut pitch, M8 to M9 at 0.114 um). The rail at y = 187.65 um now has
 178 VDD stacks from M2 to M5 (14 before, all in the vertical channels).
 
 A first version with M6 and M7 straps under the old M8 and M9 straps still read
-7.2% in our own drop estimate on the floorplan (OpenROAD's analyze_power_grid
+7.2% in a separate drop estimate on the floorplan (OpenROAD's analyze_power_grid
 with the kit's sheet resistances, each slice at 58.67 mW and the bump rows of
 ``signoff/pcu_top.bumps.toml`` as sources). Zeroing one layer at a time showed
 that most of it sat in the slices' M5 pins: the analysis loads each slice
@@ -123,7 +123,7 @@ the second route).
 Route
 =====
 
-Placement, the tree stage and global routing were each looked at before the
+Placement, the tree stage and global routing were each timed before the
 next started (placement parasitics, ``func`` constraints):
 
 .. list-table::

@@ -7,10 +7,10 @@ was judged by `signoff run signoff/pcu_top.toml -D work=build/pcu_top_v2route
 --only slack,sdc,constrained,exceptions`, once with the constraints as they
 stood (``build/signoff/top_timing_dev/base``) and once with the two constraint
 changes below (``build/signoff/top_timing_dev/sdc1``). The base run gave the same
-figures as the whole sign-off run of the README. For the path detail we read
-sign-off's own database, parasitics and Liberty list in openroad sessions of our
-own (``build/top_timing_dev/sta_session.tcl``, one thread, SDC sourced after the
-SPEF and the SPEF read again, as sign-off does). They reproduce sign-off's
+figures as the whole sign-off run of the README. For the path detail,
+sign-off's own database, parasitics and Liberty list were read in separate
+openroad sessions (``build/top_timing_dev/sta_session.tcl``, one thread, SDC
+sourced after the SPEF and the SPEF read again, as sign-off does). They reproduce sign-off's
 slack to the tenth of a picosecond, for example -243.6 ps at ``scan_in[1]`` and
 -75.9 ps at ``u_gather_south/slot_data[4]``.
 
@@ -240,9 +240,9 @@ checks as plain setup and hold arcs on ``scan_in`` (setup -188 to -114 ps, hold
 condition beside the two that need SE, and case analysis on ``scan_en`` removes
 only the conditioned ones.
 
-We cut ``scan_in`` in the top's func mode (`set_false_path -from [get_ports
-{scan_in[*]}]`, func only). We did not write a func view of the slice without
-scan arcs: sign-off takes one Liberty view per corner for ``pcu_slice`` and
+``scan_in`` is cut in the top's func mode (`set_false_path -from [get_ports
+{scan_in[*]}]`, func only). No func view of the slice without scan arcs was
+written, because sign-off takes one Liberty view per corner for ``pcu_slice`` and
 times both modes with it, so such a view would also drop the slice's
 ``scan_in`` checks from shift, where they are real (the SI hold of 168 to 231 ps
 is what the top's shift mode must meet). The flow mode keeps ``scan_in`` timed,
@@ -252,7 +252,7 @@ What proves the exception. In the final netlist, ``scan_in[0]`` to ``[63]`` each
 reach one slice ``scan_in`` pin and nothing else, and ``scan_in[64]`` to ``[67]``
 each reach one SI pin (``u_gather_north/slot_data``, two ``u_gather/env_data``
 bits, ``u_reg_port/u_core_reset_in_reg/meta``), found with `get_fanout
--endpoints_only`` in our session. Sign-off's ``rtl`` check compares each level's
+-endpoints_only`` in the same openroad sessions. Sign-off's ``rtl`` check compares each level's
 final netlist with its RTL, register by register, with ``scan_en`` held at 0
 (the ``[[inserted]]`` entries), and neither RTL reads ``scan_in``:
 
@@ -376,7 +376,7 @@ Proposal: an ECO on the routed top that removes the repeaters of the 136 +
 (see the layer proposal). No budget or stage move is needed. Moving both stages
 out to the west and east strips would shorten the port segments to under
 10 um and leave 740 um for the middle segment's 970 ps, but it changes the
-plan's floorplan and adds hold buffers at both ports, so we keep it only as the
+plan's floorplan and adds hold buffers at both ports, so it is kept only as the
 fallback if the rebuffered nets still miss.
 
 E. Top rows into slice inputs (54 endpoints, -121.6 ps at SS)
@@ -419,7 +419,7 @@ launches early (cause 1) and the port has min delay 0. The func setup miss
 (``scan_out[4]``, -20.8 ps) is slice 0's chain 4 running 630 ps from the south
 row to the north edge on M2 and M3. It becomes -114.7 ps with the trunk
 trimmed, because slice 0's clock then moves 98 ps later. ``scan_out`` in func is
-timed by our own budget (30% of the core cycle), not by the specification,
+timed by a budget of the top's SDC (30% of the core cycle), not by the specification,
 which gives scan pins only the 100 MHz shift, and no proof covers it, since
 sign-off compares no ``scan_out`` output. Proposal: once chip integration
 confirms that nothing samples ``scan_out`` outside shift, cut it in func with
@@ -467,13 +467,13 @@ M. Shift setup from the reset pins (6 endpoints, -3.26 ns)
 
 The reset synchronizers' bypass muxes see 1.6 to 2.8 ns of slew from the
 unbuffered ``scan_mode`` port. This is the buffering already under way in the
-flow, and we left it there.
+flow, and it was left there.
 
 What-if: the clock trunk trimmed
 ================================
 
-To size cause 1 we moved each tap in our session by instance derates (a delay
-added on the tap buffer, a delay taken off spread over its pad chain) so that
+To size cause 1, each tap was moved in the same openroad sessions by instance
+derates (a delay added on the tap buffer, a delay taken off spread over its pad chain) so that
 every top tap sat at the top's mean and every slice pin at the mean less the
 view's insertion. This is an estimate, not a rebuilt tree: wire delays did not
 move, and the slice pins came out within 8 ps of their targets.
@@ -518,7 +518,7 @@ move, and the slice pins came out within 8 ps of their targets.
 
 The trim removes the clock part of E, I (hold), H (hold) and most of J, and
 exposes the long wires that the late south taps and the early east tap had
-hidden (bf_* setup, cap_out, scan_out). The targets we would give the trunk,
+hidden (bf_* setup, cap_out, scan_out). The targets proposed for the trunk,
 at SS and FF, are slice pins 55 to 111 ps and 58 to 105 ps later (slice 3 the
 most, slice 6 the least), tap 5 93 and 92 ps earlier, and taps 4, 6 and 7 35
 to 61 ps earlier at SS. The trunk belongs to the flow work under way, so this is
@@ -605,11 +605,11 @@ measures at SS in func:
 On the max side the split fits once the trunk is trimmed: the top's worst
 slice input then needs about 530 to 595 ps (clock-to-output and wire, 481 to
 547 ps, plus the 5% late launch), and only ``out_ready`` of slice 7 needs more,
-which the layer proposal addresses. The slice has no input slack to give, so we
-do not propose moving the input split. The output side leaves about 170 ps
+which the layer proposal addresses. The slice has no input slack to give, so no
+move of the input split is proposed. The output side leaves about 170 ps
 unused in the slice, which the top does not need either.
 
-On the min side we propose one change to the slice's constraints: an output minimum
+On the min side, one change to the slice's constraints is proposed: an output minimum
 of -40 ps in the slice's func budget (``set_output_delay -min -40`` on the stream
 outputs and ``scan_out``), so that the slice keeps the 60 ps it already holds
 (20 ps left to it on the stream outputs, 7 ps on ``scan_out``) and a slice ECO
@@ -644,11 +644,11 @@ Not done or not checked
 - The rtl and equiv checks were not run again, since the netlists did not
   change. The exception rests on the runs in ``build/signoff/top`` and
   ``build/signoff/slice``.
-- The trimmed-trunk figures come from instance derates in our own session, not
-  from sign-off, and shift was not run that way.
+- The trimmed-trunk figures come from instance derates in a separate openroad
+  session, not from sign-off, and shift was not run that way.
 - Flat timing (``make flat-timing``) was not run again with the new SDC.
 - A slice view with ``scan_in`` checks conditioned on ``scan_en`` (a ``when`` on the
-  arcs) might let one view serve both modes without an SDC exception. We did
-  not try it, because ``write_timing_model`` writes no conditions and the view
+  arcs) might let one view serve both modes without an SDC exception. It was
+  not tried, because ``write_timing_model`` writes no conditions and the view
   would need editing after it is written.
 

@@ -1,6 +1,6 @@
 # Clock distribution of the line slice
 #
-# We build the upper tree by hand and leave only the local trees to the tree
+# The upper tree is placed here, and only the local trees are left to the tree
 # builder. A trunk runs from the clk pin to the core centre, and an H of
 # nodes fans out from there to the centre of each region of a 4 x 4 grid.
 # Each region node feeds the region's taps: one buffer for its ungated

@@ -1,6 +1,6 @@
 # Clock tree settings of the line slice
 
-# Our own trunk and taps (clock_tree.tcl). The tree builder gets the tap
+# Scripted trunk and taps (clock_tree.tcl). The tree builder gets the tap
 # nets in CTS_ARGS, with sinks clustered within 20 um so that no leaf net
 # runs round a macro (174 ps of clock slew at TT with the default).
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl

@@ -1,7 +1,7 @@
 # Own clock trunk of the top
 #
 # The top's registers sit in thin strips and channels, where the tree
-# builder's H-tree left 400 ps of skew. We build the trunk by hand instead.
+# builder's H-tree left 400 ps of skew, so this script places the trunk.
 # The registers of each strip are cut into groups along x, and each group gets
 # a tap buffer whose net the tree builder buffers locally. Two spines run from
 # the root buffer at the clk pin along the south strip, up the central channel

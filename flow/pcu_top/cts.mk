@@ -1,6 +1,6 @@
 # Clock tree settings of the top
 
-# Clock wires are estimated on M5. The trunk is our own (clock_tree.tcl):
+# Clock wires are estimated on M5. The trunk is scripted (clock_tree.tcl):
 # pre_cts.tcl places it and hands the tree builder the tap nets in CTS_ARGS.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 

@@ -100,7 +100,7 @@ while {[llength $removed] < $::env(ECO_TRIM_LIMIT)} {
       continue
     }
     # The resizer's remove_buffers refuses these (RSZ-0097), so the buffer
-    # goes by hand: its loads join its input net, and it and its output net
+    # is taken out here: its loads join its input net, and it and its output net
     # are deleted. A buffer whose output net reaches a port stays.
     set db_inst [$block findInst $inst]
     set in_net [[$db_inst findITerm A] getNet]
