@@ -18,6 +18,14 @@ STAMPS = build/stamps
 STAGE_SETTINGS = build/settings
 src = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 
+# Thread counts. Placement, repair and detailed routing need not give the same
+# result at another count, so each stage runs at the count that built the
+# released databases (SLICE_THREADS, TOP_THREADS, TOP_ECO_THREADS,
+# SLICE_KIT_ECO_THREADS, TOP_KIT_ECO_THREADS), and every stage that builds a
+# database depends on a settings file that holds its count. Another count
+# builds the stage again instead of passing for the released one.
+threads = $(STAGE_SETTINGS)/threads/$(1).txt
+
 $(STAMPS)/%.sha256: %
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
@@ -36,6 +44,9 @@ include eco/eco.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
+
+$(STAGE_SETTINGS)/threads/%.txt: settings-force
+	$(call stage_settings,$@,$*)
 
 # Slice views for the top, from the routed slice with its extracted
 # parasitics. CI takes them from the placed slice with estimated ones. Each
@@ -217,7 +228,7 @@ ci-bench-top:
 	$(CI_MAKE) SIGNOFF_THREADS=5 bench-top
 
 ci-slice: ci-bench-top ci-slice-place
-	$(CI_MAKE) SLICE_THREADS=3 SIGNOFF_THREADS=5 slice-ci slice-check-floorplan-test slice-ci-grid-test early-slice
+	$(CI_MAKE) SLICE_CHECK_THREADS=3 SIGNOFF_THREADS=5 slice-ci slice-check-floorplan-test slice-ci-grid-test early-slice
 
 ci-early-top: ci-slice ci-top-place
 	$(CI_MAKE) SIGNOFF_THREADS=5 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test

@@ -227,6 +227,8 @@ $(SLICE_KIT_ECO_RESULTS)/5_route.odb: $(SLICE_KIT_ECO_START) $(SLICE_KIT_ECO_PLA
 
 # Final report with the updated rules' extraction, netlist and GDS, without
 # the flow's drop analysis, as for the frozen slice
+$(SLICE_KIT_ECO_RESULTS)/5_route.odb $(SLICE_KIT_ECO_RESULTS)/6_final.gds: $(call threads,SLICE_KIT_ECO_THREADS)
+
 $(SLICE_KIT_ECO_RESULTS)/6_final.gds: $(SLICE_KIT_ECO_RESULTS)/5_route.odb
 	$(SLICE_KIT_ECO_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 	$(SLICE_KIT_ECO_ORFS) do-gds

@@ -10,7 +10,8 @@ ifndef DESIGN_CONFIG
 
 TOP_KIT_ECO_WORK ?= build/pcu_top_kit_eco
 TOP_KIT_ECO_VARIANT = kit_eco
-TOP_KIT_ECO_THREADS ?= 3
+# The released kit-update ECO of the top ran at six threads
+TOP_KIT_ECO_THREADS ?= 6
 TOP_KIT_ECO_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_ECO_VARIANT)
 TOP_KIT_ECO_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_ECO_VARIANT)
 TOP_KIT_ECO_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_ECO_VARIANT)
@@ -440,5 +441,10 @@ top-kit-eco: top-kit-eco-timing $(TOP_KIT_LAST_REPORTS)/timing_after_func.rpt $(
 signoff-top-eco: top-kit-eco
 	$(SIGNOFF) signoff/pcu_top_eco.toml -D frozen=$(TOP_WORK) -D work=$(TOP_KIT_ECO_WORK) \
 		--out build/signoff/top_eco $(SIGNOFF_RECORD)
+
+# Every stage holds its thread count as a setting
+$(TOP_KIT_SWAP_RESULTS)/5_route.odb $(foreach results,$(TOP_KIT_ECO_RESULTS) $(TOP_KIT_FIX_RESULTS) $(TOP_KIT_REFIX_RESULTS) \
+		$(TOP_KIT_TRIM_RESULTS) $(TOP_KIT_FINAL_RESULTS) $(TOP_KIT_CLOSE_RESULTS) $(TOP_KIT_FLAT_RESULTS),$(results)/5_route.odb $(results)/6_final.gds): \
+	$(call threads,TOP_KIT_ECO_THREADS)
 
 endif

@@ -19,6 +19,11 @@ SLICE_CONFIG = flow/pcu_slice/config.mk
 SLICE_SDC = constraints/pcu_slice.sdc
 SLICE_OPENROAD = openroad -no_init -exit -threads $(SLICE_THREADS)
 
+# Checks of the placed slice build no database, so CI may run them at a count
+# of its own without building the placement again
+SLICE_CHECK_THREADS ?= $(SLICE_THREADS)
+SLICE_CHECK_OPENROAD = openroad -no_init -exit -threads $(SLICE_CHECK_THREADS)
+
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
 	WORK_HOME=$(abspath $(SLICE_WORK)) \
@@ -80,20 +85,20 @@ $(SLICE_OBJECTS)/vars.tcl: $(call src,$(SLICE_CONFIG)) $(SLICE_WORK)/settings.tx
 
 slice-timing: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	REPORT_DB=$< REPORT_VARS=$(SLICE_OBJECTS)/vars.tcl REPORT_SDC=$(SLICE_SDC) REPORT_MODE=func \
-		REPORT_OUT=$(SLICE_REPORTS)/placed_timing.rpt $(SLICE_OPENROAD) flow/common/report_placed.tcl
+		REPORT_OUT=$(SLICE_REPORTS)/placed_timing.rpt $(SLICE_CHECK_OPENROAD) flow/common/report_placed.tcl
 
 slice-congestion: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	ROUTE_DB=$< ROUTE_VARS=$(SLICE_OBJECTS)/vars.tcl ROUTE_REPORT=$(SLICE_REPORTS)/placed_congestion.rpt \
-		$(SLICE_OPENROAD) flow/common/route_estimate.tcl
+		$(SLICE_CHECK_OPENROAD) flow/common/route_estimate.tcl
 
 slice-image: $(SLICE_RESULTS)/3_place.odb
 	IMAGE_DB=$< IMAGE_OUT=$(SLICE_WORK)/pcu_slice_placed.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-		$(SLICE_OPENROAD) flow/common/save_image.tcl
+		$(SLICE_CHECK_OPENROAD) flow/common/save_image.tcl
 
 # Floorplan and scan targets on the placed slice
 
 SLICE_CHECK_FLOORPLAN = CHECK_SYNTH_DB=$(SLICE_RESULTS)/1_synth.odb CHECK_VARS=$(SLICE_OBJECTS)/vars.tcl \
-	$(SLICE_OPENROAD) scripts/check_floorplan.tcl
+	$(SLICE_CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 slice-check-floorplan: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	CHECK_DB=$< $(SLICE_CHECK_FLOORPLAN)
@@ -101,7 +106,7 @@ slice-check-floorplan: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 # The check must fail on the placed slice with out_valid moved to the south edge
 slice-check-floorplan-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	CASE_IN=$< CASE_OUT=$(SLICE_WORK)/tests/pin_on_wrong_edge.odb \
-		$(SLICE_OPENROAD) tests/cases/pin_on_wrong_edge.tcl
+		$(SLICE_CHECK_OPENROAD) tests/cases/pin_on_wrong_edge.tcl
 	! CHECK_DB=$(SLICE_WORK)/tests/pin_on_wrong_edge.odb $(SLICE_CHECK_FLOORPLAN) \
 		> $(SLICE_WORK)/tests/pin_on_wrong_edge.log 2>&1
 	grep -q "FAIL pins: out_valid is on the south edge" $(SLICE_WORK)/tests/pin_on_wrong_edge.log
@@ -113,12 +118,12 @@ slice-check-floorplan-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.t
 slice-ci-grid-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	mkdir -p $(SLICE_WORK)/tests
 	CASE_IN=$< CASE_OUT=$(SLICE_WORK)/tests/grid_rail_cut.odb \
-		$(SLICE_OPENROAD) tests/cases/grid_rail_cut.tcl > $(SLICE_WORK)/tests/grid_rail_cut_case.log 2>&1
+		$(SLICE_CHECK_OPENROAD) tests/cases/grid_rail_cut.tcl > $(SLICE_WORK)/tests/grid_rail_cut_case.log 2>&1
 	! CI_DB=$(SLICE_WORK)/tests/grid_rail_cut.odb CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=flow \
-		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=1/2 $(SLICE_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_rail_cut.log 2>&1
+		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=1/2 $(SLICE_CHECK_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_rail_cut.log 2>&1
 	grep -q "FAIL supply: VSS fails check_power_grid" $(SLICE_WORK)/tests/grid_rail_cut.log
 	! CI_DB=$< CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=flow \
-		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=2/2 $(SLICE_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_part.log 2>&1
+		CI_SETUP=0 CI_LAYOUT=grid CI_GRID_PART=2/2 $(SLICE_CHECK_OPENROAD) flow/common/ci_checks.tcl > $(SLICE_WORK)/tests/grid_part.log 2>&1
 	grep -q "FAIL setup: CI_GRID_PART is 2/2" $(SLICE_WORK)/tests/grid_part.log
 	@echo "ci_checks.tcl rejects a VSS rail without vias and a grid part beyond the count"
 
@@ -130,17 +135,17 @@ slice-ci-grid-test: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 
 slice-ci: $(SLICE_RESULTS)/3_place.odb $(SLICE_OBJECTS)/vars.tcl
 	CI_DB=$< CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=flow CI_SETUP=1 CI_LAYOUT=1 \
-		$(SLICE_OPENROAD) flow/common/ci_checks.tcl
+		$(SLICE_CHECK_OPENROAD) flow/common/ci_checks.tcl
 	CI_DB=$< CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=func CI_SETUP=1 CI_LAYOUT=0 \
-		$(SLICE_OPENROAD) flow/common/ci_checks.tcl
+		$(SLICE_CHECK_OPENROAD) flow/common/ci_checks.tcl
 	CI_DB=$< CI_VARS=$(SLICE_OBJECTS)/vars.tcl CI_SDC=$(SLICE_SDC) CI_MODE=shift CI_SETUP=0 CI_LAYOUT=0 \
-		$(SLICE_OPENROAD) flow/common/ci_checks.tcl
+		$(SLICE_CHECK_OPENROAD) flow/common/ci_checks.tcl
 	CHECK_DB=$< $(SLICE_CHECK_FLOORPLAN)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
 
-# Clock tree (our trunk, taps and balance), with timing repair once the port
+# Clock tree (own trunk, taps and balance), with timing repair once the port
 # budgets follow it
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
@@ -175,5 +180,9 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.gds ;
 
 .PHONY: slice-cts slice-grt slice-route slice-final
+
+# Every stage that builds a database holds its thread count as a setting
+$(SLICE_WORK)/core_area.mk $(addprefix $(SLICE_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb \
+	5_route.odb 6_final.gds): $(call threads,SLICE_THREADS)
 
 include flow/pcu_slice/eco.mk

@@ -180,4 +180,8 @@ bump-sources: $(TOP_RESULTS)/2_floorplan.odb
 
 .PHONY: bump-sources
 
+# Every stage that builds a database holds its thread count as a setting
+$(addprefix $(TOP_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.gds): \
+	$(call threads,TOP_THREADS)
+
 include flow/pcu_top/eco.mk

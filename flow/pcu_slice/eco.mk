@@ -55,6 +55,8 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb
 $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.spef: \
 	$(SLICE_ECO_RESULTS)/6_final.gds ;
 
+$(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.gds: $(call threads,SLICE_THREADS)
+
 # The signed-off slice for the documents (doc/images/pcu_slice_routed.png is
 # made here)
 slice-image-routed: $(SLICE_FINAL_RESULTS)/6_final.odb

@@ -5,6 +5,11 @@
 # swap ECO (eco) then makes Vt swaps only (flow/common/eco_swap.tcl), so no
 # wire moves: the clock taps first, then setup paths, then hold paths.
 
+# The released top's ECO stages ran at eight threads
+TOP_ECO_THREADS ?= 8
+TOP_ECO_OPENROAD = openroad -no_init -exit -threads $(TOP_ECO_THREADS)
+TOP_ECO_ORFS = $(filter-out NUM_CORES=%,$(TOP_ORFS)) NUM_CORES=$(TOP_ECO_THREADS)
+
 TOP_ECO_ROUTE_VARIANT = eco_route
 TOP_ECO_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_ECO_ROUTE_VARIANT)
 TOP_ECO_ROUTE_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_ECO_ROUTE_VARIANT)
@@ -64,14 +69,14 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 		ECO_SLEW_UPSIZE=$(TOP_ECO_SLEW_UPSIZE) ECO_SPLIT='$(TOP_ECO_SPLIT)' ECO_BUS_PORTS='$(TOP_ECO_BUS_PORTS)' \
 		ECO_BUS_CELL=$(TOP_ECO_BUS_CELL) ECO_BUS_STEP=$(TOP_ECO_BUS_STEP) \
 		ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-		$(TOP_OPENROAD) flow/pcu_top/eco_route.tcl > $(TOP_ECO_ROUTE_LOGS)/5_eco.log 2>&1; \
+		$(TOP_ECO_OPENROAD) flow/pcu_top/eco_route.tcl > $(TOP_ECO_ROUTE_LOGS)/5_eco.log 2>&1; \
 	status=$$?; attempt=1; log=$(TOP_ECO_ROUTE_LOGS)/5_eco.log; \
 	while true; do \
 		if test $$status -eq 0; then \
 			CHECK_DB=$(TOP_ECO_ROUTE_RESULTS)/5_route.odb CHECK_NETS=$(TOP_ECO_ROUTE_RESULTS)/eco_route_nets.txt \
 				CHECK_REPORT=$(TOP_ECO_ROUTE_REPORTS)/route_check_$$attempt.rpt \
 				CHECK_NAMED=$(TOP_ECO_ROUTE_RESULTS)/eco_route_mend.txt \
-				$(TOP_OPENROAD) flow/common/route_check.tcl > $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log 2>&1 \
+				$(TOP_ECO_OPENROAD) flow/common/route_check.tcl > $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log 2>&1 \
 				|| { tail -n 20 $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log; exit 1; }; \
 			grep FLW-097 $(TOP_ECO_ROUTE_LOGS)/5_check_$$attempt.log; \
 			test $$attempt -gt 1 || break; \
@@ -88,7 +93,7 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 			MEND_NETS=$(TOP_ECO_ROUTE_RESULTS)/eco_route_mend.txt MEND_ROUTED=$(TOP_ECO_ROUTE_RESULTS)/eco_route_nets.txt \
 			MEND_OUT=$(TOP_ECO_ROUTE_RESULTS) MEND_REPORT=$(TOP_ECO_ROUTE_REPORTS)/eco_route_drc_$$attempt.rpt \
 			MEND_ITERATIONS=$(TOP_ECO_MEND_ITERATIONS) \
-			$(TOP_OPENROAD) flow/common/held_route_mend.tcl > $$log 2>&1; \
+			$(TOP_ECO_OPENROAD) flow/common/held_route_mend.tcl > $$log 2>&1; \
 		status=$$?; \
 	done; \
 	rm -f $(TOP_ECO_ROUTE_RESULTS)/5_route_input.odb; \
@@ -98,8 +103,8 @@ $(TOP_ECO_ROUTE_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 top-eco-route-final: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds
 
 $(TOP_ECO_ROUTE_RESULTS)/6_final.gds: $(TOP_ECO_ROUTE_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_ROUTE_VARIANT) do-finish > $(TOP_WORK)/eco_route_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_ROUTE_VARIANT) do-gds > $(TOP_WORK)/eco_route_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_ECO_ROUTE_VARIANT) do-finish > $(TOP_WORK)/eco_route_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_ECO_ROUTE_VARIANT) do-gds > $(TOP_WORK)/eco_route_gds.log 2>&1
 
 $(TOP_ECO_ROUTE_RESULTS)/6_final.odb $(TOP_ECO_ROUTE_RESULTS)/6_final.spef: $(TOP_ECO_ROUTE_RESULTS)/6_final.gds ;
 
@@ -149,7 +154,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=$(TOP_ECO_EDITS) \
-		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1 \
+		$(TOP_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_ECO_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_ECO_LOGS)/5_eco.log; exit 1; }
 	cat $(TOP_ECO_REPORTS)/eco.rpt
 
@@ -157,8 +162,8 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_INPUT)/6_final.odb $(TOP_OBJECTS)/vars
 top-eco-final: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish > $(TOP_WORK)/eco_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds > $(TOP_WORK)/eco_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish > $(TOP_WORK)/eco_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds > $(TOP_WORK)/eco_gds.log 2>&1
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef: \
 	$(TOP_ECO_RESULTS)/6_final.gds ;
@@ -280,13 +285,13 @@ $(TOP_FIX_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OBJECTS)/va
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
 		$(STAGE_SETTINGS)/pcu_top_eco_fix.txt
 	@test $(TOP_ECO_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_ECO_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_OPENROAD),$(TOP_FIX_ROUTE_ALL))
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FIX_RESULTS),$(TOP_FIX_REPORTS),$(TOP_FIX_LOGS),$(TOP_ECO_OPENROAD),$(TOP_FIX_ROUTE_ALL))
 
 top-eco-fix-final: $(TOP_FIX_RESULTS)/6_final.gds
 
 $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-finish > $(TOP_WORK)/eco_fix_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-gds > $(TOP_WORK)/eco_fix_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-finish > $(TOP_WORK)/eco_fix_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-gds > $(TOP_WORK)/eco_fix_gds.log 2>&1
 
 $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6_final.spef: \
 	$(TOP_FIX_RESULTS)/6_final.gds ;
@@ -321,13 +326,13 @@ $(TOP_FLAT_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/v
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) \
-		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_LOGS)/5_eco.log 2>&1 \
+		$(TOP_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_FLAT_LOGS)/5_eco.log; exit 1; }
 	cat $(TOP_FLAT_REPORTS)/eco.rpt
 
 $(TOP_FLAT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-finish > $(TOP_WORK)/eco_flat_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-gds > $(TOP_WORK)/eco_flat_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-finish > $(TOP_WORK)/eco_flat_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FLAT_VARIANT) do-gds > $(TOP_WORK)/eco_flat_gds.log 2>&1
 
 $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_FLAT_RESULTS)/6_final.v $(TOP_FLAT_RESULTS)/6_final.spef: \
 	$(TOP_FLAT_RESULTS)/6_final.gds ;
@@ -359,13 +364,13 @@ $(TOP_TRIM_RESULTS)/5_route.odb: $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 		$(call src,flow/pcu_top/hold_trim.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(call src,flow/common/held_route.tcl) \
 		$(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_trim.txt
 	@test $(TOP_FLAT_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FLAT_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FLAT_RESULTS)/6_final.spef,$(TOP_TRIM_RESULTS),$(TOP_TRIM_REPORTS),$(TOP_TRIM_LOGS),$(TOP_OPENROAD),0,0,\
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FLAT_RESULTS)/6_final.spef,$(TOP_TRIM_RESULTS),$(TOP_TRIM_REPORTS),$(TOP_TRIM_LOGS),$(TOP_ECO_OPENROAD),0,0,\
 		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) ECO_TRIM_LIMIT=$(TOP_TRIM_LIMIT) \
 		ECO_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN),flow/pcu_top/hold_trim.tcl)
 
 $(TOP_TRIM_RESULTS)/6_final.gds: $(TOP_TRIM_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-finish > $(TOP_WORK)/eco_trim_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-gds > $(TOP_WORK)/eco_trim_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-finish > $(TOP_WORK)/eco_trim_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_TRIM_VARIANT) do-gds > $(TOP_WORK)/eco_trim_gds.log 2>&1
 
 $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/6_final.v $(TOP_TRIM_RESULTS)/6_final.spef: \
 	$(TOP_TRIM_RESULTS)/6_final.gds ;
@@ -402,11 +407,11 @@ $(TOP_BLOCK_RESULTS)/5_route.odb: $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_OBJECTS)
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
 		$(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_block.txt
 	@test $(TOP_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_TRIM_RESULTS)/6_final.spef,$(TOP_BLOCK_RESULTS),$(TOP_BLOCK_REPORTS),$(TOP_BLOCK_LOGS),$(TOP_OPENROAD),0,0)
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_TRIM_RESULTS)/6_final.spef,$(TOP_BLOCK_RESULTS),$(TOP_BLOCK_REPORTS),$(TOP_BLOCK_LOGS),$(TOP_ECO_OPENROAD),0,0)
 
 $(TOP_BLOCK_RESULTS)/6_final.gds: $(TOP_BLOCK_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-finish > $(TOP_WORK)/eco_block_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-gds > $(TOP_WORK)/eco_block_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-finish > $(TOP_WORK)/eco_block_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-gds > $(TOP_WORK)/eco_block_gds.log 2>&1
 
 $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESULTS)/6_final.spef: \
 	$(TOP_BLOCK_RESULTS)/6_final.gds ;
@@ -475,14 +480,14 @@ $(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_FLA
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=flow/pcu_top/flat_swaps_apply.tcl ECO_FLAT_SWAPS="$(TOP_FLAT_SWAP_LISTS)" \
-		$(TOP_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_SWAP_LOGS)/5_eco.log 2>&1 \
+		$(TOP_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_SWAP_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_FLAT_SWAP_LOGS)/5_eco.log; exit 1; }
 	grep "FLW-094[4-6]" $(TOP_FLAT_SWAP_LOGS)/5_eco.log
 	cat $(TOP_FLAT_SWAP_REPORTS)/eco.rpt
 
 $(TOP_FLAT_SWAP_RESULTS)/6_final.gds: $(TOP_FLAT_SWAP_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-finish > $(TOP_WORK)/eco_flat_swap_final.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-gds > $(TOP_WORK)/eco_flat_swap_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-finish > $(TOP_WORK)/eco_flat_swap_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_FLAT_SWAP_VARIANT) do-gds > $(TOP_WORK)/eco_flat_swap_gds.log 2>&1
 
 $(TOP_FLAT_SWAP_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_RESULTS)/6_final.v $(TOP_FLAT_SWAP_RESULTS)/6_final.spef: \
 	$(TOP_FLAT_SWAP_RESULTS)/6_final.gds ;
@@ -528,11 +533,11 @@ $(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
 		$(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_close.txt
 	@test $(TOP_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FIX_RESULTS)/6_final.spef,$(TOP_CLOSE_RESULTS),$(TOP_CLOSE_REPORTS),$(TOP_CLOSE_LOGS),$(TOP_OPENROAD),0,0)
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FIX_RESULTS)/6_final.spef,$(TOP_CLOSE_RESULTS),$(TOP_CLOSE_REPORTS),$(TOP_CLOSE_LOGS),$(TOP_ECO_OPENROAD),0,0)
 
 $(TOP_CLOSE_RESULTS)/6_final.gds: $(TOP_CLOSE_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-finish > $(TOP_CLOSE_LOGS)/6_finish.log 2>&1
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-gds > $(TOP_CLOSE_LOGS)/6_gds.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-finish > $(TOP_CLOSE_LOGS)/6_finish.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_CLOSE_VARIANT) do-gds > $(TOP_CLOSE_LOGS)/6_gds.log 2>&1
 
 $(TOP_CLOSE_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/6_final.v $(TOP_CLOSE_RESULTS)/6_final.spef: \
 	$(TOP_CLOSE_RESULTS)/6_final.gds ;
@@ -544,3 +549,8 @@ top-eco-close: $(TOP_CLOSE_RESULTS)/6_final.gds
 
 signoff-top-close: $(TOP_CLOSE_RESULTS)/6_final.gds
 	$(SIGNOFF) signoff/pcu_top.toml -D work=$(TOP_WORK) -D variant=$(TOP_CLOSE_VARIANT) --out build/signoff/top_close
+
+# Every ECO stage holds its thread count as a setting
+$(foreach results,$(TOP_ECO_ROUTE_RESULTS) $(TOP_ECO_RESULTS) $(TOP_FIX_RESULTS) $(TOP_FLAT_RESULTS) $(TOP_TRIM_RESULTS) \
+		$(TOP_BLOCK_RESULTS) $(TOP_FLAT_SWAP_RESULTS) $(TOP_CLOSE_RESULTS),$(results)/5_route.odb $(results)/6_final.gds): \
+	$(call threads,TOP_ECO_THREADS)
