@@ -2,7 +2,7 @@
 Mealybug-PCU
 ============
 
-Mealybug-PCU is the pulse compressor of our ultrasound receiver. It takes eight
+Mealybug-PCU is the pulse compressor of an ultrasound receiver. It takes eight
 beamformed lines of 16-bit RF at 40 MS/s, combines each pulse-inversion pair into
 a second-harmonic and a fundamental stream, cancels the residual linear leakage in
 the harmonic stream, and compresses both streams with mismatched FIR filters. It
@@ -62,6 +62,13 @@ Line store
    no write mask, so the tail of a partial last word holds stale samples, which
    are never read. On pulse B, sample ``n`` reads the word that holds ``a[n]``.
 
+   The word is collected in a write buffer of eight 16-bit slots, one for each
+   sample of the word, each behind its own clock gate. A slot loads the input
+   register's sample only on the pulse-A write strobe of its own index and holds
+   it until the word is written. The buffer has no reset, but a core reset opens
+   every slot gate, so in each reset cycle every slot loads the input sample.
+   Unit assertions check both rules in every bench run (``make unit-assertions``).
+
 Pair combine
    ``s = a + b`` (harmonic) and ``d = a - b`` (fundamental).
 
@@ -94,6 +101,10 @@ Coefficients
 MAC lanes
    In each 25-cycle period every lane does 12 multiply-accumulates of the
    fundamental filter, then 12 of the harmonic filter. The 25th cycle is spare.
+   The lane registers run on a gated clock, which the engine's lane enable
+   opens while any lane stage holds a read, so an idle lane gets no clock edge.
+   The core reset clears the lane enable. ``make unit-assertions`` checks both
+   rules in every bench run.
 
 Reduction and output
    At the end of each filter the ``LANES`` accumulators are summed in a pipelined
@@ -428,7 +439,9 @@ two-flop synchronizer into the other domain. ASAP7 scan flops have no asynchrono
 reset, so all logic uses synchronous reset. The top passes the synchronized core
 reset through two register stages to each slice's ``rst_n``, like the data.
 ``pcu_clock_gate`` ORs its domain's reset into the gate enable, so gated registers
-see the reset too. Both pins are asserted together at power-up.
+see the reset too. Out of reset, a gate passes no clock edge in a cycle in which
+its enable and ``scan_en`` are both low, which ``make unit-assertions`` checks at
+every gate. Both pins are asserted together at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -665,9 +678,9 @@ swaps the flops and stitches the chains. No chain mixes the two clocks, and no
 chain ends on the first stage of a synchronizer. ``scan_en`` goes only to the
 clock gates' test enables and ``scan_mode`` only to the reset synchronizer bypass.
 ASAP7's scan flop has only an inverted output, so a chain may invert. The chain
-lengths come from scan insertion and are recorded in ``runs/``. Our own scripts in
-``make signoff`` flush every chain in a shift simulation, and run a four-state
-simulation in which no control output is unknown after reset.
+lengths come from scan insertion and are recorded in ``runs/``. The project's
+scripts in ``make signoff`` flush every chain in a shift simulation, and run a
+four-state simulation in which no control output is unknown after reset.
 
 Memories
 ========
@@ -702,9 +715,9 @@ Memories
 
 Every macro sits behind a wrapper (``pcu_sram_256x128``, ``pcu_sram_64x256``).
 The kit ships no behavioural model of ``fakeram7_64x256``, and its model of
-``fakeram_256x128`` ORs a write into the old word and reads X while idle, so we
-use plain models of both under ``sim/``. The RTL never relies on ``rd_out``
-holding between reads. All pins are on the macro's left edge on M4, and M1 to M4
+``fakeram_256x128`` ORs a write into the old word and reads X while idle, so the
+simulations use plain models of both under ``sim/``. The RTL never relies on
+``rd_out`` holding between reads. All pins are on the macro's left edge on M4, and M1 to M4
 are blocked over the macro, so inside a slice only M5 crosses a macro. The
 coefficient memory is not reset.
 
@@ -842,8 +855,8 @@ pins with that slice's full measured power, cells and SRAMs together, as sign-of
 does by default for a hardened block. Those powers come from the workload runs and
 are recorded in ``runs/``.
 
-We assume that the chip feeds each rail from a bump every 50 um in both
-directions, about a hundred per rail on a 740 x 370 um die, and the analysis feeds
+The chip is taken to feed each rail from a bump every 50 um in both directions,
+about a hundred per rail on a 740 x 370 um die, and the analysis feeds
 each rail at points on the M9 straps under each 16 um bump pad, not at one point a
 bump.
 

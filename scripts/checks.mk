@@ -1,4 +1,4 @@
-# Project checks outside signoff: four-state reset and scan shift simulations
+# Project checks outside signoff: four-state reset, scan shift and unit assertion simulations
 
 CHECKS_OUT ?= build/checks
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -9,14 +9,14 @@ CHECKS_OPENROAD = openroad -no_init -exit -threads $(CHECKS_THREADS)
 # CI runs CHECKS, grouped by the databases that they need, and sign-off also
 # CHECKS_GATES, whose scan shift through the whole top takes about seven
 # minutes a run
-CHECKS_RTL = reset-x reset-x-test
+CHECKS_RTL = reset-x reset-x-test unit-assertions unit-assertions-test
 CHECKS_SLICE = reset-x-gates-test scan-shift-slice scan-shift-slice-test
 CHECKS_TOP = reset-x-gates
 CHECKS = $(CHECKS_RTL) $(CHECKS_SLICE) $(CHECKS_TOP)
 CHECKS_GATES = scan-shift-top scan-shift-top-test
 
 .PHONY: checks checks-gates reset-x reset-x-slice reset-x-top reset-x-test reset-x-gates reset-x-gates-test \
-	scan-shift-slice scan-shift-slice-test scan-shift-top scan-shift-top-test
+	scan-shift-slice scan-shift-slice-test scan-shift-top scan-shift-top-test unit-assertions unit-assertions-test
 
 checks: $(CHECKS)
 
@@ -133,3 +133,54 @@ scan-shift-top-test: $(SCAN_TOP_DB) $(SCAN_SLICE_DB)
 	grep -q "SCAN-SHIFT FAIL chain 16 of" $(SCAN_TOP_OUT)_test/scan_shift.out
 	grep -q "SCAN-SHIFT FAIL chain 17 of" $(SCAN_TOP_OUT)_test/scan_shift.out
 	@echo "scan_shift.py rejects the top with two slice chains crossed"
+
+# Unit assertions, bound into the RTL and run with every bench run of both
+# levels in Verilator. Sign-off cannot run them, because its design check
+# refuses a bench that binds into the design and its mutant runs simulate a
+# flattened netlist.
+
+UNIT_ASSERTIONS_JOBS ?= 3
+UNIT_ASSERTIONS_OUT = $(CHECKS_OUT)/unit_assertions
+UNIT_ASSERTIONS = python3 scripts/unit_assertions.py --jobs $(UNIT_ASSERTIONS_JOBS)
+
+unit-assertions:
+	$(UNIT_ASSERTIONS) --design designs/pcu_slice.json designs/pcu_top.json --out $(UNIT_ASSERTIONS_OUT)
+
+# Each case is a mutant that survived sign-off's draw, applied to a copy of the
+# RTL. Every run that is made must fail, on the named assertion. The cases run
+# side by side, each building on one job, with the two top cases first because
+# they take longest.
+# $(call unit_assertions_case,case,level,assertion,plusargs)
+UNIT_CASES_OUT = $(CHECKS_OUT)/unit_assertions_test
+UNIT_CASES = mutant_top3 mutant_top7 mutant_slice16 mutant_slice105
+
+.PHONY: $(UNIT_CASES:%=unit-assertions-%)
+
+define unit_assertions_case
+rm -rf $(UNIT_CASES_OUT)/$(1)
+mkdir -p $(UNIT_CASES_OUT)/$(1)
+cp -r rtl $(UNIT_CASES_OUT)/$(1)/rtl
+patch -s -p1 -d $(UNIT_CASES_OUT)/$(1)/rtl < tests/cases/$(1).patch
+! $(UNIT_ASSERTIONS) --design designs/$(2).json --rtl $(UNIT_CASES_OUT)/$(1)/rtl $(if $(4),--plusargs $(4)) \
+	--out $(UNIT_CASES_OUT)/$(1) > $(UNIT_CASES_OUT)/$(1).out 2>&1
+grep -q "^UNIT-ASSERTIONS FAIL " $(UNIT_CASES_OUT)/$(1).out
+! grep ": PASS, " $(UNIT_CASES_OUT)/$(1).out
+grep -q "^UNIT-ASSERTIONS $(2) .*: FAIL \[[0-9]*\] dut\..*\.$(3): " $(UNIT_CASES_OUT)/$(1).out
+@echo "unit_assertions.py rejects $(1) on $(3) in $$(grep -c ': FAIL ' $(UNIT_CASES_OUT)/$(1).out) of $$(grep -c '^UNIT-ASSERTIONS $(2) ' $(UNIT_CASES_OUT)/$(1).out) runs"
+endef
+
+unit-assertions-test:
+	$(MAKE) --no-print-directory -j$(UNIT_ASSERTIONS_JOBS) --output-sync=target UNIT_ASSERTIONS_JOBS=1 \
+		$(UNIT_CASES:%=unit-assertions-%)
+
+unit-assertions-mutant_slice16:
+	$(call unit_assertions_case,mutant_slice16,pcu_slice,gate_closed_when_idle,)
+
+unit-assertions-mutant_slice105:
+	$(call unit_assertions_case,mutant_slice105,pcu_slice,slot_loads,+test=reset)
+
+unit-assertions-mutant_top3:
+	$(call unit_assertions_case,mutant_top3,pcu_top,enable_cleared,+test=reset_core)
+
+unit-assertions-mutant_top7:
+	$(call unit_assertions_case,mutant_top7,pcu_top,slot_loads,+test=reset_core)
