@@ -41,6 +41,7 @@ include eco/eco.mk
 -include eco/top_eco.mk
 -include scripts/targets.mk
 -include scripts/flat_timing.mk
+-include scripts/hold_classes.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
