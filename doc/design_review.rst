@@ -174,3 +174,69 @@ reading of the fixed architecture.
      - An acknowledged flag in the ``reg_clk`` domain. The request is presented
        only while the flag is clear, and the flag clears when ``reg_req`` is low.
      - ``pcu_top_tb +test=reset_core`` with a slow host
+
+Hand-off review of release 1.2
+==============================
+
+Release 1.2 was read as a hand-off, from a clean checkout with an empty
+build folder and a plain ``make signoff``. Rows H1 to H5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - run or test
+   * - H1
+     - The make files did not repeat the commands that built the release.
+       The top's ECO stages had run at eight threads and its kit-update ECO
+       at six, against defaults of four and three, and no stage held its
+       thread count among its settings, so a plain ``make signoff`` could
+       build a top that was never signed off.
+     - serious
+     - Each stage runs at the count that built the released database, and
+       every stage that builds a database depends on a settings file with
+       that count (commit 87abeef).
+     - ``runs/thread_counts.rst``: a dry run whose 137 thread counts equal
+       the released logs', the routing ECO run again at its pinned count
+       (database and DEF byte for byte the released ones), and the plain
+       ``make signoff`` from an empty build folder with each start recorded
+   * - H2
+     - Four mutants survived (slice 16 and 105, top 3 and 7), each a
+       promised behaviour that no port shows: lane clocks gated in idle
+       cycles, line-store slots loading in reset, lane enables clearing on
+       reset, slots loading only on their write strobe.
+     - minor
+     - The behaviours are stated in ``doc/plan.rst`` and checked by unit
+       assertions (``assertions/pcu_unit_assertions.sv``) in a project
+       check of their own. Sign-off's benches cannot carry them, so the four
+       stay survivors there.
+     - ``make unit-assertions`` and its failing cases, one for each mutant;
+       the mutants of both levels with the same draw, ``runs/mutants.rst``
+   * - H3
+     - Records and documents said that a person did the work ("We looked at
+       each survivor", "We measured", "we now build").
+     - minor
+     - The passages say what was run or read and what it showed (commit
+       7511b01, 59 passages in 21 files, and five flow comments).
+     - a search of ``doc/``, ``runs/``, the README and the comments for
+       "we", "our", "us", "by hand" and "manually"
+   * - H4
+     - The benches and the reference model had no guard while later jobs
+       change the layout.
+     - minor
+     - The lock covers ``tb/`` (the benches and the model), copied from the
+       locked set, with a pending list that lets open items stand while a
+       job is under way.
+     - ``signoff lock`` (LOCK PASS, 5 locked files) and the lock check in
+       CI
+   * - H5
+     - CI took 1,421 s and 1,455 s at the last two landings, and its time
+       with the machine to itself after commit 7dc80b9 was not measured.
+     - minor
+     - Measured on a clean clone with an empty HOME and nothing else
+       running; no check was dropped.
+     - the CI figure in the README, with its commit

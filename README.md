@@ -26,6 +26,32 @@ the south centre. Supply wiring is hidden in both pictures.
 
 ## Releases
 
+Release 1.3 is the commit tagged `v1.3` (its message begins "Release 1.3").
+It hands over the same databases as release 1.2, so its verdicts are those
+below, and changes how they are built and checked:
+
+- Each stage runs at the thread count that built its released database
+  (slice 4, top flow 4, the frozen top's ECO stages 8, the slice's kit ECO
+  4, the top's kit ECO 6), and that count is one of the stage's settings, so
+  another count builds the stage again (`runs/thread_counts.rst`). A dry run
+  of `make signoff` gives 137 command lines whose thread counts equal the
+  released stages' logs, and builds no stage on the released build folder.
+  The top's routing ECO, run again at its pinned count in a work area of
+  its own, gave a database byte for byte equal to the released one.
+- The four behaviours behind the mutants that sign-off's benches cannot
+  catch are stated in the plan and checked by unit assertions
+  (`make unit-assertions`), and each mutant fails its assertion
+  (`make unit-assertions-test`, `runs/mutants.rst`).
+- Records and documents say what was run and what it showed, and the
+  benches and the reference model are locked (`signoff lock`).
+
+The plain `make signoff`, with nothing on the command line, has not yet
+rebuilt the release from an empty build folder: that run is under way, and
+`runs/thread_counts.rst` lists the stages that it has finished and those
+still to run. Until it ends with SIGNOFF PASS at both levels in both
+states, the release's verdicts rest on the databases that release 1.2
+signed off.
+
 Release 1.2 is the commit tagged `v1.2` (its message begins "Release 1.2").
 It hands over both levels at frozen sign-off and after the kit update
 (`make views`), as the committed make files build them from an empty build
@@ -216,7 +242,18 @@ Open:
   machine to itself.
 - The SDC limits no clock-path slew, so no project script reads it; sign-off's
   clocks check holds clock pins to 60 ps at TT.
-- Four mutants survive, none visible at a port (`runs/mutants.rst`).
+- Four mutants survive sign-off's mutant check, none visible at a port
+  (`runs/mutants.rst`). Sign-off's benches cannot carry the unit assertions
+  that catch them: its design check refuses a bench that binds into the
+  design, and its mutant runs simulate a flattened netlist. The project's
+  own `make unit-assertions` checks the four behaviours instead.
+- The plain `make signoff` from an empty build folder has not finished
+  (`runs/thread_counts.rst`).
+- Release 1.4 (hold-buffer, area and power recovery of the slice on the
+  updated kit) has started with the hold buffers sorted by class
+  (`runs/slice_hold_classes.rst`); nothing of it is built into the
+  released states yet.
+- `signoff/pending` is empty: no item of either level stands open there.
 
 ## Using it
 
@@ -227,7 +264,11 @@ KLayout. `build/` holds every run; it may be a link to a cache folder. A
 stage depends on the content of the committed files that it reads (stamps in
 `build/stamps`) and on settings files that make rewrites only when their
 text changes, so a fresh checkout over a kept build folder redoes only the
-stages whose inputs changed.
+stages whose inputs changed. Each stage's thread count is among its
+settings (`SLICE_THREADS`, `TOP_THREADS`, `TOP_ECO_THREADS`,
+`SLICE_KIT_ECO_THREADS`, `TOP_KIT_ECO_THREADS`), and the defaults are the
+counts that built the released databases: give no count on the command line
+to rebuild them.
 
 | command | what it does |
 |---|---|
@@ -248,7 +289,9 @@ stages whose inputs changed.
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
 | `make early` | `signoff run --early` on both placed levels |
 | `make targets`, `make flat-timing`, `make flat-timing-eco` | the project's target scripts, flat timing at freeze and flat timing of the kit-update ECOs on the updated kit (each with a `-test` target that must fail on a bad input) |
-| `make checks` | four-state reset and scan shift simulations with their failing cases |
+| `make checks` | four-state reset, scan shift and unit assertion simulations with their failing cases |
+| `make unit-assertions`, `make unit-assertions-test` | every bench run of both levels with the unit assertions bound into the RTL, and the four surviving mutants, each of which must fail its assertion |
+| `make slice-hold-classes` | the kit-update slice's hold buffers by class, with hold slack with and without them and their share of power and area (`runs/slice_hold_classes.rst`) |
 | `make bump-sources` | the top's supply feed points for sign-off's drop analysis (`signoff/pcu_top.bumps.toml`, generated) |
 
 ## Layout of the repository
@@ -261,6 +304,7 @@ stages whose inputs changed.
 | `constraints/` | SDC of each level, modes `func`, `shift` and the flow's own |
 | `flow/` | ORFS configuration and Tcl hooks of each level, shared scripts in `flow/common/` |
 | `scripts/`, `tests/` | the project's own checks and their cases |
+| `assertions/` | unit assertions, bound into the RTL by the project's own check |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list (empty now, so the file is absent) |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | specification, interface, design review and integration notes |
