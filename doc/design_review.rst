@@ -239,4 +239,5 @@ build folder and a plain ``make signoff``. Rows H1 to H5 are its findings.
      - minor
      - Measured on a clean clone with an empty HOME and nothing else
        running; no check was dropped.
-     - the CI figure in the README, with its commit
+     - a clean clone of release 1.3 (64fc31c) passed CI in 889 s with
+       nothing else running (README)

@@ -225,7 +225,15 @@ Open:
   sign-off folder that it reads was being written again. The frozen slice
   and its kit-update ECO passed it at release 1.1 (29 and 31 checks) on the
   same databases, and it was not run on them again.
-- CI: release 1.0, as committed before these CI lines were written into
+- CI: release 1.3 (64fc31c) passed on a clean clone with an empty HOME in
+  889 s with nothing else running (load average 3.4 at its end), within
+  the 20 minutes and with every check of the earlier layout plus the unit
+  assertions and their failing cases. Its lanes: slice placement 412 s,
+  top placement 355 s and top checks 119 s on the critical path; the
+  slice's bench, mutants and RTL checks 426 s; the top's bench and mutants
+  489 s. On a loaded CI host the same steps have taken up to 2.3 times as
+  long, so the 20 minutes hold while CI has the machine to itself.
+  Earlier figures: release 1.0, as committed before these CI lines were written into
   the README, passed on a clean clone with an empty HOME in 715 s with
   nothing else running (load
   average 2.2 at its end; critical path: slice placement 274 s, top
@@ -272,7 +280,7 @@ to rebuild them.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan check and its failing case; early sign-off of both levels; the reset and scan-shift simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan check and its failing case; early sign-off of both levels; the reset, scan-shift and unit assertion simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (889 s for release 1.3 on a clean clone with an empty HOME and nothing else running; earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
