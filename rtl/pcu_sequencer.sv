@@ -67,14 +67,15 @@ module pcu_sequencer (
 
   assign in_line = (state == PULSE_A) | (state == PULSE_B);
 
-  // A beat accepted just before ENABLE fell is still processed, and the line is
-  // abandoned after it, because bf_ready follows ENABLE one cycle late.
+  // bf_ready follows ENABLE one cycle late, so a beat can still be accepted in the
+  // cycle after ENABLE falls. The line is abandoned only in a cycle that neither holds
+  // nor accepts a beat, so that such a beat is processed like the ones before it.
   always_comb begin
     state_next = state;
     forward = 1'b0;
     error = 1'b0;
     if (!held_valid) begin
-      if (!enable) begin
+      if (!enable && !accept) begin
         state_next = HUNT;
       end
     end else if (held_first) begin
