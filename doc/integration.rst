@@ -8,16 +8,15 @@ orientation, with its own logic in the 12 um channels and 10 um strips between
 them. Beamformed RF comes in at the south edge, compressed samples leave at the
 north edge, the capture bus crosses from the west edge to the east edge, and the
 register port runs on its own clock. The slice routes M1 to M5 and has its
-supply pins on M5. The top routes signals on M1 to M7 and power on M8 and M9,
-with its supply pins on M9, so the chip routes nothing across the block. What is
-seen at every port is specified in ``doc/interface.rst``.
+supply pins on M5. The top routes signals on M1 to M7 and power on M6 to M9,
+with its supply pins on M9. Its grid lays M6 pairs (0.544 um, 24 to a slice
+row) and M7 straps every 2.08 um over the whole die, the slices included, so the
+chip routes nothing across the block. What is seen at every port is specified in
+``doc/interface.rst``.
 
-The slice is signed off (SIGNOFF PASS, slice sign-off,
-``runs/slice_clock_design.rst``), on the updated kit too. The top is not. Its
-figures below come from its fifth route after the routing ECO and the swap ECO
-that follows it, where hold misses by 1.7 ps (``func``) and 2.3 ps (``shift``)
-at FF, two pins miss the slew limit and 26 routing markers stand
-(``runs/top_eco_route.rst``), or from earlier routes where the text says so.
+Both levels are signed off with SIGNOFF PASS at freeze and after the kit update,
+and flat timing across them passes in both states. The README gives each
+verdict with its run, and ``runs/signoff.csv`` holds the recorded figures.
 
 Hand-off views
 ==============
@@ -35,8 +34,8 @@ in a folder of its own, from the routed databases below.
    * - frozen sign-off
      - ``build/views/frozen/pcu_slice``, ``build/views/frozen/pcu_top``
      - the slice after its Vt-swap ECO, which is the layout that signed off, and
-       the top's fix stage after its routing and swap ECOs (``make
-       top-eco-fix-final``), the top that signed off
+       the top's last ECO stage, ``eco_flat_swap`` (``make top-eco-flat-swap``),
+       the top that signed off
    * - after the kit-update ECO
      - ``build/views/eco/pcu_slice``, ``build/views/eco/pcu_top``
      - the kit-update ECO of each level on the updated kit (``make slice-kit-eco``
@@ -234,7 +233,8 @@ slice's measured power, and the requirements count 4 mW per
      - 2%
      - 1.61%
      - 1.50%
-     - top sign-off after the fix stage (``build/signoff/top_v7``), ``runs/top_eco_route.rst``
+     - top sign-off of the handed-off top (``eco_flat_swap``) at freeze and after the
+       kit update, ``runs/top_rebuild.rst``
    * - both
      - 3%
      - 2.47%
@@ -357,28 +357,13 @@ on global routing, and clears the derate before detailed routing.
 On the routed top, ``flow/pcu_top/clock_vt_trim.tcl`` swaps each tap's pads and
 tap cell to SLVT where the tap is late and to RVT where it is early, for as long
 as the tap closes on the mean of the register taps. It is the first step of the
-top's ECO, and a swap keeps the footprint, so no wire moves. On the fifth
-route, which has both, the derate was larger than the four-stage chain needed:
-the slice taps came out 26 to 72 ps late at SS against the register taps'
-mean, the trim swapped 63 clock cells, and slices 4, 5 and 7 stay 52 to 60 ps
-late at SS. Its port registers lie within 45.5 ps at SS and its insertion is
-831 ps (top sign-off of the fifth route). After the routing ECO the trim ran
-again on the new wires and swapped 64 clock cells; the port registers then lie
-within 17.6, 7.0 and 14.4 ps at SS, TT and FF, and the insertion is 816.0 ps (top
-sign-off after the ECOs). The routing ECO now routes every net again, clock
-nets included; the trim then swapped 72 clock cells, slices 4, 5 and 7 stay 55
-to 61 ps late at SS, as on the fifth route's own wires, and the top that
-signs off has its port registers within 13.9, 10.1 and 16.3 ps at SS, TT and
-FF and an insertion of 817.8 ps (``build/signoff/top_v7``).
-
-The top's fourth route, which had neither, ended with the slice taps 12 to
-16 ps late at SS and 14 to 18 ps early at FF after the trim, and its port
-registers within 35.3 ps at SS. Its register spine arrived later after routing
-than the tree stage measured, which is the main cause of its setup and hold
-misses across the slice boundary (``runs/top_third_route.rst``). The register
-that the top's own sign-off took as its port reference was clocked at
-1,068.7 ps at SS and 749.0 ps at FF (``runs/flat_timing.rst``). None of these
-figures is signed off.
+top's ECO, and a swap keeps the footprint, so no wire moves. The top that is
+handed off at freeze has its port registers within 11.0, 7.9 and 14.1 ps at SS,
+TT and FF, and after the kit update within 28.8, 20.4 and 15.3 ps, with a mean
+arrival of 853.8 ps at SS (the top's sign-offs of release 1.2,
+``runs/top_rebuild.rst``). The hand-off views after the kit update give a mean
+register arrival of 845.6, 657.6 and 553.9 ps at SS, TT and FF
+(``pcu_top_*.insertion``, the same record).
 
 Scan
 ====
@@ -460,19 +445,16 @@ alone does to a register access is listed in ``doc/interface.rst``.
        without clock latency, no hold check
    * - ``shift``
      - clocked inputs with 3.0 ns of the 10 ns period from the mean register
-       arrival, each pin cut from the other domain's registers
+       arrival, each pin bound into the other clock at the register period
+       (10 ns) without clock latency
    * - ``flow``
      - as ``shift`` with a budget of 0 ps, so that hold repair sees the pins
        into the synchronizers' first stages
 
-The top's sign-off of the fourth route read a shift setup miss of -3.28 ns from
-``rst_n``, which came from the constraints of that time. In the fifth route
-shift setup has +428.7 ps, and shift hold from ``rst_n`` into its
-synchronizer missed by 71.0 ps at SS (top sign-off) and 45.0 ps in the flat
-run (``runs/flat_timing.rst``). The top's routing ECO put a chain of eight
-``BUFx2_ASAP7_75t_R`` ahead of the pin's fan-out, and both now pass. Hold from
-``reg_rst_n`` into its synchronizer misses by 2.3 ps at FF in shift, since its
-input buffer is LVT and the swap ECO times ``func`` alone.
+Shift hold from each reset pin into its synchronizer needs a delay at the pin,
+so the top's routing ECO puts a chain of ``BUFx2_ASAP7_75t_R`` ahead of the pin's
+fan-out, eight on ``rst_n`` and two on ``reg_rst_n`` (``TOP_ECO_RESET_HOLD`` in
+``flow/pcu_top/eco.mk``).
 
 Port budgets
 ============

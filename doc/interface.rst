@@ -185,13 +185,18 @@ may change them or drop ``bf_valid`` at any time without effect.
 ``bf_ready`` comes from a register and does not depend on ``bf_valid`` in the same
 cycle. It is high only when ``CTRL.ENABLE`` is set, the core reset and the slices'
 reset pipeline have ended, at least 25 cycles have passed since the last
-acceptance, and fewer than four credits are in use. After an acceptance at edge
+acceptance, and fewer than four credits are in use. ``bf_ready`` follows ENABLE,
+the resets and the credit count one cycle late: it rises in the cycle after the
+last of them comes to hold and falls in the cycle after one of them fails. After
+an acceptance at edge
 ``t`` it is low at edges ``t + 1`` to ``t + 24``, and high at ``t + 25`` when the other
 conditions hold, so a source that always has data runs at exactly 40 MS/s. A
 credit is taken by every accepted beat that is forwarded as pulse B and returned
 when the gather takes that sample from the slices. An acceptance and a return in
 the same cycle leave the count unchanged. Without backpressure at most two credits
-are ever in use.
+are ever in use. With ``env_ready`` low, at most six accepted samples are not yet
+wholly delivered: four that hold credits, one in the gather's slots and the last
+beat of the one before in the output register.
 
 The sequencer frames lines by ``bf_first`` and takes them as pulse A and pulse B
 in turn. What a testbench sees, for ``LINE_LENGTH = 64``:
@@ -312,7 +317,9 @@ A write at the nominal timing, with both resets inactive:
      - the earliest edge that can register the next request
      -
 
-An access therefore takes at least seven ``reg_clk`` cycles (70 ns). A read runs
+The ``clk`` side performs the access at a ``clk`` edge 3 to 5 ns after E0, where a
+write takes effect and a read takes its data. An access therefore takes at least
+seven ``reg_clk`` cycles (70 ns). A read runs
 the same way, with the read data taken at the access and held for ``reg_rdata``.
 The edge numbers are those of the nominal design, and a testbench checks the
 order and these bounds: ``reg_ack`` rises at most eight ``reg_clk`` edges after the
@@ -381,12 +388,17 @@ reset values.
 
 ``CTRL.ENABLE``
    While it is 0, ``bf_ready`` is low. Setting it makes the sequencer wait for a
-   beat with ``bf_first``, which starts a pulse-A line.
+   beat with ``bf_first``, which starts a pulse-A line. Writing 1 while it is 1
+   changes nothing. The block cannot tell pulse A from pulse B, so ENABLE must be
+   set while the beamformer sends a pulse-B line or waits before a pulse-A line.
 
 ``STATUS``
    ``FRAME_ERROR`` is set by every bad line and ``SCALE_SAT[8 + i]`` by every
    clamped scale fit in slice ``i``. The bits are sticky. Writing 1 clears a bit,
-   writing 0 leaves it.
+   writing 0 leaves it. ``FRAME_ERROR`` is set one cycle after the acceptance of
+   the beat that shows the bad line, and a ``SCALE_SAT`` bit at most 62 cycles
+   after the acceptance of the zone's last beat (50, or 62 when the fit waits for
+   the one before).
 
 ``LINE_LENGTH`` and ``ZONE_LOG2``
    A write is clamped to 64 to 8,192 and to 4 to 10, and the clamped value is read
@@ -404,7 +416,8 @@ reset values.
 ``COEF_ADDR``
    Address of the next coefficient word. After every ``COEF_DATA`` write it steps:
    a word of 5 or more goes to 0 and the row steps, a row of 11 or more goes to 0
-   and ``{stream, set}`` steps by one, wrapping from 7 to 0.
+   and ``{stream, set}`` steps by one, wrapping from 7 to 0. Rows 12 to 15 hold no
+   taps, so a row committed there changes no filter.
 
 ``COEF_DATA``
    A write sends the word to all slices at ``COEF_ADDR`` and then steps
@@ -429,7 +442,9 @@ order and words in order, and leaves ``COEF_ADDR`` at 0 again. That takes at lea
 40 us.
 
 To change the coefficients of a zone without a mixed line, load a set that no zone
-uses and then point ``ZONE_SET`` at it.
+uses and then point ``ZONE_SET`` at it. A pair keeps the sets that ``ZONE_SET``
+named at its first beat, so a set that the register no longer names stays in use
+until that pair ends.
 
 Slice ports
 ===========

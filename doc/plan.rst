@@ -38,7 +38,7 @@ Levels
      - 1
      - 14,000 of its own
      - M1 to M7
-     - M8 and M9 mesh
+     - M6 to M9 grid, M6 and M7 over the slices too
 
 All eight slices run in lockstep. Every input beat carries one sample of every
 line, and the top hands each slice its 16 bits together with the pair phase, the
@@ -842,10 +842,12 @@ channel between columns 1 and 2.
 Power grid
 ==========
 
-Slices have M1 and M2 rails and M4 and M5 straps, with their supply pins on M5, so
-that M6 and M7 over them are free for the top. The M5 straps also feed the SRAMs,
-whose supply pins are M4 stripes across the macro. The top has an M8 and M9 mesh
-that reaches the slices' M5 pins and its own channel rows through stacked vias.
+Slices have M1 and M2 rails and M4 and M5 straps, with their supply pins on M5.
+The M5 straps also feed the SRAMs, whose supply pins are M4 stripes across the
+macro. The top's grid covers the whole die, slices included: M6 pairs (0.544 um,
+24 to a slice row) and M7 straps every 2.08 um, then M8 pairs and M9 straps
+above. It reaches the slices' M5 pins and its own channel rows through stacked
+vias, and the top's signals on M6 and M7 run between its straps.
 
 The static drop limit of 3% per rail is split as 1% inside a slice and 2% in the
 top, because the two add. At the typical 0.7 V that is 7 mV and 14 mV. The macros
