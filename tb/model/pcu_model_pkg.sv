@@ -310,6 +310,9 @@ package pcu_model_pkg;
 
     function void reg_write(bit [15:0] addr, bit [31:0] data);
       case ({addr[15:2], 2'b00})
+        // The bench hands a write over at its acknowledge, which comes long after
+        // bf_ready has fallen, so every beat taken under the old ENABLE is already in
+        // and the open line is abandoned after it
         ADDR_CTRL: begin
           enable = data[0];
           if (!enable)
@@ -434,10 +437,10 @@ package pcu_model_pkg;
       end
     endfunction
 
+    // Every beat that the handshake takes is processed, and ENABLE is not looked at here.
+    // bf_ready follows ENABLE a cycle late, and the bench hands a write over only at its
+    // acknowledge, so ENABLE in the model can read either value around a beat.
     function void bf_beat(bit [127:0] data, bit first, ref env_beat_t beats[$]);
-      if (!enable)
-        return;
-
       // line framing
       if (first) begin
         case (state)
