@@ -122,8 +122,10 @@ module pcu_top_tb;
   int bf_gap = 0;
   int accepted = 0;
   longint last_accept = -1000;
+  longint last_ready = -1;
   int line_count = 0;
   int line_beat = 0;
+  longint line_start = 0;
   logic [127:0] a_store[$];
   bit feeding = 1'b0;
   int feed_length = 64;
@@ -173,6 +175,7 @@ module pcu_top_tb;
   int calm_edges = 0;
   bit req_calm = 1'b0;
   logic [31:0] rdata_q = '0;
+  longint request_cycle = 0;
 
   // Failures stop the run at the first $error, so print the detail first
   task automatic fail(input string message);
@@ -363,6 +366,8 @@ module pcu_top_tb;
     bf_beat_t next;
 
     presenting = bf_valid;
+    if (bf_ready)
+      last_ready = cycle;
     if (bf_valid && bf_ready) begin
       accept_beat(bf_data, bf_first);
       presenting = 1'b0;
@@ -420,6 +425,7 @@ module pcu_top_tb;
     if (first) begin
       line_count++;
       line_beat = 0;
+      line_start = cycle;
     end else begin
       line_beat++;
     end
@@ -493,6 +499,7 @@ module pcu_top_tb;
     reg_write = write;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    request_cycle = cycle;
     host_busy = 1'b1;
     host_write = write;
     host_addr = addr;
@@ -897,6 +904,130 @@ module pcu_top_tb;
     push_pair(length);
     drain();
     reg_rd(ADDR_STATUS);
+  endtask
+
+  function automatic string offset_name(int offset);
+    if (offset == 0)
+      return "W";
+    return $sformatf("W%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // CTRL.ENABLE cleared in a pulse-B line at full rate, with the next acceptance swept over the
+  // cycles around the edge W at which the write takes effect. Beats taken up to W + 1 come out, the
+  // line is abandoned after them without a judgement, and nothing else comes out.
+  task automatic test_disable_sweep();
+    int offsets[6] = '{3, 2, 1, 0, -1, -2};
+    int swept_beat = 15;
+    longint reg_cycles;
+    longint lag;
+    longint beat_62;
+    longint start;
+    longint planned_request;
+    longint planned_line;
+    longint effect;
+    int steps;
+    int gap;
+    int taken;
+    int a_line;
+    int samples;
+    int firsts;
+    int lasts;
+    logic [31:0] status;
+    logic [31:0] unused;
+
+    // Coefficient set 0 of both streams stays loaded through the resets
+    power_up();
+    configure(64, 4, 16'h0000, 12, 12);
+
+    // reg_clk period in clk cycles
+    @(negedge reg_clk);
+    start = cycle;
+    @(negedge reg_clk);
+    reg_cycles = cycle - start;
+
+    // With no beat offered bf_ready stays high, so its last high edge is W + 1 of a write of 0
+    enable();
+    repeat (2 * PERIOD)
+      @(posedge clk);
+    if (!bf_ready)
+      fail("bf_ready did not rise after ENABLE was set");
+    reg_access(1'b1, ADDR_CTRL, 32'd0, unused);
+    lag = last_ready - 1 - request_cycle;
+    if (lag < 1)
+      fail("bf_ready fell before the write of CTRL was requested");
+    $display("a write of CTRL takes effect %0d cycles after the request is raised", lag);
+
+    // Beat swept_beat of pulse B closes zone 0, so whether it was processed also shows in the
+    // scale that the next pair uses
+    foreach (offsets[p]) begin
+      enable();
+      samples = env_samples;
+      firsts = env_firsts;
+      lasts = env_lasts;
+      a_line = line_count + 1;
+      push_a(64, 6000);
+      push_b(swept_beat + 2, 12 + 5 * p, 300);
+
+      // Pulse-A beat 63 is taken 25 cycles after beat 62, and pulse B gap + 1 cycles after that.
+      // We pick the reg_clk cycle of the write and the gap so that bf_ready would rise for beat
+      // swept_beat of pulse B at W + offset.
+      wait_line_beat(a_line, 62);
+      beat_62 = last_accept;
+      @(negedge reg_clk);
+      start = cycle;
+      steps = 0;
+      do begin
+        steps++;
+        gap = int'(start + steps * reg_cycles + lag + offsets[p] - beat_62 - PERIOD - 1 -
+                  PERIOD * swept_beat);
+      end while (gap < PERIOD - 1);
+      bf_gap = gap;
+      planned_line = beat_62 + PERIOD + 1 + gap;
+      planned_request = start + steps * reg_cycles;
+
+      repeat (steps - 1)
+        @(negedge reg_clk);
+      reg_wr(ADDR_CTRL, 32'd0);
+      effect = request_cycle + lag;
+      if (request_cycle != planned_request || line_start != planned_line)
+        fail($sformatf("sweep point %s: pulse B began at cycle %0d and the request at %0d, planned %0d and %0d",
+                       offset_name(offsets[p]), line_start, request_cycle, planned_line, planned_request));
+
+      // Only a beat offered by W + 1 is taken
+      taken = (offsets[p] <= 1) ? swept_beat + 1 : swept_beat;
+      repeat (2 * LATENCY_LIMIT)
+        @(posedge clk);
+      if (line_count != a_line + 1 || line_beat != taken - 1 ||
+          last_accept != planned_line + PERIOD * (taken - 1))
+        fail($sformatf("next beat at %s: pulse-B beats 0 to %0d taken, the last at cycle %0d; expected 0 to %0d, the last at %0d",
+                       offset_name(offsets[p]), line_beat, last_accept, taken - 1,
+                       planned_line + PERIOD * (taken - 1)));
+      if (last_ready > effect + 1)
+        fail($sformatf("bf_ready high at %s", offset_name(int'(last_ready - effect))));
+
+      // every taken sample out, and nothing more
+      if (expected.size() != 0)
+        fail($sformatf("next beat at %s: %0d env beats of taken samples never came out",
+                       offset_name(offsets[p]), expected.size()));
+      samples = env_samples - samples;
+      firsts = env_firsts - firsts;
+      lasts = env_lasts - lasts;
+      if (samples != taken || firsts != 1 || lasts != 0)
+        fail($sformatf("next beat at %s: %0d samples out, %0d first and %0d last; expected %0d, 1 first and no last",
+                       offset_name(offsets[p]), samples, firsts, lasts, taken));
+
+      $display("next beat at %s: %0d pulse-B beats taken, %0d samples out", offset_name(offsets[p]),
+               line_beat + 1, samples);
+
+      if (!bf_valid)
+        fail("no beat left on offer after the write");
+      bf_withdraw = 1'b1;
+      repeat (2)
+        @(posedge clk);
+      reg_access(1'b0, ADDR_STATUS, 32'd0, status);
+      if (status[0])
+        fail($sformatf("next beat at %s: the abandoned line set FRAME_ERROR", offset_name(offsets[p])));
+    end
   endtask
 
   // Zones held at 7, a line that ends inside a zone and a one-sample last zone, with sets 0 and 3
@@ -1387,7 +1518,10 @@ module pcu_top_tb;
       "workload": test_workload();
       "full_line": test_full_line();
       "backpressure": test_backpressure();
-      "framing": test_framing();
+      "framing": begin
+        test_framing();
+        test_disable_sweep();
+      end
       "zones": test_zones();
       "coef_reload": test_coef_reload();
       "registers": test_registers();
