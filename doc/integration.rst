@@ -16,7 +16,8 @@ chip routes nothing across the block. What is seen at every port is specified in
 
 Both levels are signed off with SIGNOFF PASS at freeze and after the kit update,
 and flat timing across them passes in both states. The README gives each
-verdict with its run, and ``runs/signoff.csv`` holds the recorded figures.
+verdict with its run and the layout that it signs off, and ``runs/signoff.csv``
+holds the recorded figures.
 
 Hand-off views
 ==============

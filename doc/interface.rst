@@ -387,7 +387,8 @@ reset values.
      - ``[15:0]`` field ``2*word``, ``[31:16]`` field ``2*word + 1``
 
 ``CTRL.ENABLE``
-   While it is 0, ``bf_ready`` is low. Setting it makes the sequencer wait for a
+   While it is 0, ``bf_ready`` is low, from the second cycle after the write that
+   clears it. Setting it makes the sequencer wait for a
    beat with ``bf_first``, which starts a pulse-A line. Writing 1 while it is 1
    changes nothing. The block cannot tell pulse A from pulse B, so ENABLE must be
    set while the beamformer sends a pulse-B line or waits before a pulse-A line.

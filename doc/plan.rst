@@ -920,12 +920,15 @@ row, and a slice drops fields at and above ``LANES``.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 0d79e96, which registered the slice's
+The slice's RTL is frozen at commit 0d79e96, which registered the slice's
 ``rst_n`` at its edge. The routed slice's sign-off run found nothing in the RTL to
 change: bench, gate-level simulation, equivalence, structure, crossings, coverage
-and mutants all passed there, and its misses lie in the layout. From here on,
-an RTL change needs a reason from a report, a review or a failing test, written
-in its commit message and in a record under ``runs/``.
+and mutants all passed there, and its misses lie in the layout. The top's RTL is
+frozen at commit 85a168a, which lets the sequencer forward a beat accepted in the
+cycle after ``CTRL.ENABLE`` is cleared (``runs/sequencer_enable.rst``), and the
+top is laid out from that commit. An RTL change needs a reason from a report, a
+review or a failing test, written in its commit message and in a record under
+``runs/``.
 
 Kit update
 ==========
