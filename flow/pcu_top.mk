@@ -108,14 +108,66 @@ top-image-routed:
 	IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_OUT=doc/images/pcu_top_routed.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 		$(TOP_OPENROAD) flow/common/save_image.tcl
 
+# Floorplan and scan targets on the placed top
+
+TOP_CHECK_FLOORPLAN = $(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+top-check-floorplan: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+	CHECK_DB=$< CHECK_VARS=$(TOP_OBJECTS)/vars.tcl $(TOP_CHECK_FLOORPLAN)
+
+# Failing cases: the placed top or its settings with one fault each, built by
+# a script or a sed file of tests/cases, must fail the check with the line
+# given. The cases run four at a time.
+
+TOP_CASES = $(TOP_WORK)/tests
+TOP_CASE_VARS = $(TOP_OBJECTS)/vars.tcl
+
+$(TOP_CASES)/%.odb: tests/cases/%.tcl
+	mkdir -p $(@D)
+	CASE_IN=$(TOP_RESULTS)/3_place.odb CASE_DB=$(TOP_RESULTS)/3_place.odb CASE_OUT=$@ \
+		$(TOP_OPENROAD) $< > $(@:.odb=.build.log) 2>&1
+
+$(TOP_CASES)/%.vars.tcl: tests/cases/%.sed
+	mkdir -p $(@D)
+	sed -f $< $(TOP_CASE_VARS) > $@
+
+# $(call top_floorplan_case,case,database,settings,line)
+define top_floorplan_case
+TOP_FLOORPLAN_CASES += top-check-floorplan-$(1)
+top-check-floorplan-$(1): $(filter $(TOP_CASES)/%,$(2) $(3))
+	! CHECK_DB=$(2) CHECK_VARS=$(3) $$(TOP_CHECK_FLOORPLAN) > $(TOP_CASES)/$(1).log 2>&1
+	grep -qF "$(4)" $(TOP_CASES)/$(1).log
+	@echo "check_floorplan.tcl rejects $(1): $$$$(grep -m1 -F "$(4)" $(TOP_CASES)/$(1).log)"
+endef
+
+$(eval $(call top_floorplan_case,routing_layer,$(TOP_RESULTS)/3_place.odb,$(TOP_CASES)/top_routing_layer.vars.tcl,FAIL layers: MAX_ROUTING_LAYER is 'M8'))
+$(eval $(call top_floorplan_case,die_taller,$(TOP_CASES)/targets_die_taller.odb,$(TOP_CASE_VARS),FAIL utilization: die ))
+$(eval $(call top_floorplan_case,extra_cells,$(TOP_CASES)/targets_extra_cells.odb,$(TOP_CASE_VARS),FAIL utilization: cells fill))
+$(eval $(call top_floorplan_case,slice_mirrored,$(TOP_CASES)/top_slice_mirrored.odb,$(TOP_CASE_VARS),FAIL slices: slice 6 is MY))
+$(eval $(call top_floorplan_case,slice_moved,$(TOP_CASES)/targets_slice_moved.odb,$(TOP_CASE_VARS),FAIL channels: channel west of slice 5 is 14.400 um))
+$(eval $(call top_floorplan_case,row_halo,$(TOP_RESULTS)/3_place.odb,$(TOP_CASES)/top_row_halo.vars.tcl,FAIL keep-out: MACRO_ROWS_HALO_Y is '0'))
+$(eval $(call top_floorplan_case,cell_in_halo,$(TOP_CASES)/top_cell_in_halo.odb,$(TOP_CASE_VARS),FAIL keep-out: u_reg_port/))
+$(eval $(call top_floorplan_case,port_on_wrong_edge,$(TOP_CASES)/top_port_on_wrong_edge.odb,$(TOP_CASE_VARS),FAIL pins: cap_out[0] is on the west edge))
+$(eval $(call top_floorplan_case,chains_joined,$(TOP_CASES)/top_scan_chains_joined.odb,$(TOP_CASE_VARS),FAIL scan: chain 66 from scan_in[66] stops after 0 flops))
+$(eval $(call top_floorplan_case,slice_chains_crossed,$(TOP_CASES)/scan_slice_chains_crossed.odb,$(TOP_CASE_VARS),FAIL scan: chain 16: scan_in[0] of slice 2 comes from 'scan_in[17]'))
+$(eval $(call top_floorplan_case,chain_file_unset,$(TOP_RESULTS)/3_place.odb,$(TOP_CASES)/top_chain_file_unset.vars.tcl,FAIL settings: SCAN_CHAIN_FILE is not set))
+$(eval $(call top_floorplan_case,no_database,$(TOP_WORK)/no_such.odb,$(TOP_CASE_VARS),FAIL setup: CHECK_DB names no file))
+
+top-check-floorplan-test: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+	rm -rf $(TOP_CASES)
+	$(MAKE) --no-print-directory -j4 --output-sync=target $(TOP_FLOORPLAN_CASES)
+
+.PHONY: top-check-floorplan top-check-floorplan-test $(TOP_FLOORPLAN_CASES)
+
 # CI: the top through placement; the constraints in every mode, legal
-# placement and connected supplies. OpenSTA stops the clock at a gate whose
-# test enable is held, so check_setup is left out in shift, where sign-off
-# times the gated registers itself. The supply grid check takes most of the
-# time, so the flow session checks the first of the two supply nets (VDD) and
-# a fourth session the second (VSS). The four sessions run side by side, each
-# with its own log, since CI waits for them last; each log is printed whole,
-# and any session that fails fails the target.
+# placement and connected supplies, and the floorplan and scan targets.
+# OpenSTA stops the clock at a gate whose test enable is held, so check_setup
+# is left out in shift, where sign-off times the gated registers itself. The
+# supply grid check takes most of the time, so the flow session checks the
+# first of the two supply nets (VDD) and a fourth session the second (VSS).
+# The five sessions run side by side, each with its own log, since CI waits
+# for them last; each log is printed whole, and any session that fails fails
+# the target.
 
 top-ci: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=flow CI_SETUP=1 CI_LAYOUT=1 CI_GRID_PART=0/2 \
@@ -126,8 +178,9 @@ top-ci: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_func.log 2>&1 & func=$$!; \
 	CI_DB=$< CI_VARS=$(TOP_OBJECTS)/vars.tcl CI_SDC=$(TOP_SDC) CI_MODE=shift CI_SETUP=0 CI_LAYOUT=0 \
 		$(TOP_OPENROAD) flow/common/ci_checks.tcl > $(TOP_WORK)/ci_shift.log 2>&1 & shift=$$!; \
+	CHECK_DB=$< CHECK_VARS=$(TOP_OBJECTS)/vars.tcl $(TOP_CHECK_FLOORPLAN) > $(TOP_WORK)/ci_floorplan.log 2>&1 & floorplan=$$!; \
 	status=0; \
-	for session in flow grid func shift; do \
+	for session in flow grid func shift floorplan; do \
 		eval job=\$$$$session; \
 		if wait $$job; then result=passed; else result=FAILED; status=1; fi; \
 		cat $(TOP_WORK)/ci_$$session.log; echo "top-ci: session $$session $$result"; \
