@@ -232,7 +232,8 @@ ci-slice: ci-bench-top ci-slice-place
 	$(CI_MAKE) SLICE_CHECK_THREADS=3 SIGNOFF_THREADS=5 slice-ci slice-check-floorplan-test slice-ci-grid-test early-slice
 
 ci-early-top: ci-slice ci-top-place
-	$(CI_MAKE) SIGNOFF_THREADS=5 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test
+	$(CI_MAKE) SIGNOFF_THREADS=5 early-top cell-kinds-test count-banned-test kit-update-check-test stage-settings-test \
+		top-check-floorplan-test
 
 # Check lane
 ci-bench-slice:

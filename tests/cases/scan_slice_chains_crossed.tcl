@@ -1,6 +1,7 @@
-# Top netlist with the scan inputs of chains 0 and 1 of slice 2 crossed at the
-# slice's pins, a bad input for make scan-shift-top-test. Top chains 16 and 17
-# then leave at each other's scan_out.
+# Top with the scan inputs of chains 0 and 1 of slice 2 crossed at the slice's
+# pins, a bad input for make scan-shift-top-test as a netlist and for make
+# top-check-floorplan-test as a database. Top chains 16 and 17 then leave at
+# each other's scan_out.
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 
@@ -22,4 +23,8 @@ $first connect $second_net
 $second connect $first_net
 utl::info FLW 942 "scan case: crossed scan_in\[0\] and scan_in\[1\] of [$slice getName]"
 
-write_verilog $::env(CASE_OUT)
+if {[file extension $::env(CASE_OUT)] eq ".odb"} {
+  write_db $::env(CASE_OUT)
+} else {
+  write_verilog $::env(CASE_OUT)
+}

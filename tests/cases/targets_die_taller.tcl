@@ -1,5 +1,6 @@
-# Bad input for scripts/targets.tcl: the die raised by 10 um at its north edge,
-# so that neither the slice is square nor the top 2:1.
+# Bad input for scripts/targets.tcl and scripts/check_floorplan.tcl: the die
+# raised by 10 um at its north edge, so that neither the slice is square nor
+# the top 2:1.
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(CASE_IN)
 set block [[$db getChip] getBlock]

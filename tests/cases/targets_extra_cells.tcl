@@ -1,5 +1,6 @@
-# Bad input for scripts/targets.tcl: the slice floorplan with buffers worth 5%
-# of the core added, which lifts its starting utilization out of the band.
+# Bad input for scripts/targets.tcl and scripts/check_floorplan.tcl: a level's
+# database with buffers worth 5% of the core added, which lifts the slice's
+# starting utilization out of its band and the top's channel fill over its limit.
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(CASE_IN)
 set block [[$db getChip] getBlock]

@@ -1,5 +1,6 @@
-# Bad input for scripts/targets.tcl: the top with slice 5 moved 2.4 um east,
-# which widens the channel west of it to 14.4 um.
+# Bad input for scripts/targets.tcl and scripts/check_floorplan.tcl: the top
+# with slice 5 moved 2.4 um east, which widens the channel west of it to
+# 14.4 um.
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(CASE_IN)
 set block [[$db getChip] getBlock]

@@ -280,7 +280,7 @@ to rebuild them.
 
 | command | what it does |
 |---|---|
-| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan check and its failing case; early sign-off of both levels; the reset, scan-shift and unit assertion simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (889 s for release 1.3 on a clean clone with an empty HOME and nothing else running; earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
+| `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan and scan check of both levels and its failing cases; early sign-off of both levels; the reset, scan-shift and unit assertion simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (889 s for release 1.3 on a clean clone with an empty HOME and nothing else running; earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
@@ -296,6 +296,7 @@ to rebuild them.
 | `make top-kit-eco`, `make signoff-top-eco` | the top's ECO on the updated kit in eight stages (swaps, `kit_eco`; a fix stage with a route of every net, `kit_eco_fix`; swaps, `kit_eco_swap`; a fix stage with margins and a route of every net, `kit_eco_refix`; swaps, `kit_eco_trim`; a fix stage among held nets, `kit_eco_final`; a closing stage among held nets, `kit_eco_close`; swaps for flat timing, `kit_eco_flat`, the variant that its sign-off reads), and its sign-off (`signoff/pcu_top_eco.toml`) |
 | `make slice-views` | the slice's abstract LEF and one Liberty view per corner, each written in a session of its own, for the top |
 | `make early` | `signoff run --early` on both placed levels |
+| `make slice-check-floorplan`, `make top-check-floorplan` | a placed level and its flow settings against the floorplan and scan targets (utilization, keep-outs, pin sides, macro placement and orientation, chains, routing layers), each with a `-test` target that must fail on every bad input in `tests/cases/` |
 | `make targets`, `make flat-timing`, `make flat-timing-eco` | the project's target scripts, flat timing at freeze and flat timing of the kit-update ECOs on the updated kit (each with a `-test` target that must fail on a bad input) |
 | `make checks` | four-state reset, scan shift and unit assertion simulations with their failing cases |
 | `make unit-assertions`, `make unit-assertions-test` | every bench run of both levels with the unit assertions bound into the RTL, and the four surviving mutants, each of which must fail its assertion |
