@@ -181,7 +181,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top; top=$$?; \
 	$(MAKE) --no-print-directory signoff-slice-eco; slice_eco=$$?; \
 	$(MAKE) --no-print-directory signoff-top-eco; top_eco=$$?; \
-	$(MAKE) --no-print-directory -k flat-timing flat-timing-eco targets $(CHECKS_GATES); scripts=$$?; \
+	$(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	echo "sign-off exit codes: slice $$slice, top $$top, on the updated kit slice $$slice_eco and top $$top_eco, project scripts $$scripts"; \
 	test $$slice -eq 0 -a $$top -eq 0 -a $$slice_eco -eq 0 -a $$top_eco -eq 0 -a $$scripts -eq 0
 

@@ -6,16 +6,25 @@ CHECKS_MACROS = sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
 CHECKS_THREADS ?= 4
 CHECKS_OPENROAD = openroad -no_init -exit -threads $(CHECKS_THREADS)
 
-# CI runs CHECKS, grouped by the databases that they need, and sign-off also
-# CHECKS_GATES, whose scan shift through the whole top takes about seven
-# minutes a run
+# CI runs CHECKS, grouped by the databases that they need. A scan shift
+# through the whole top (CHECKS_GATES) takes about seven minutes a run.
 CHECKS_RTL = reset-x reset-x-test unit-assertions unit-assertions-test
 CHECKS_SLICE = reset-x-gates-test scan-shift-slice scan-shift-slice-test
 CHECKS_TOP = reset-x-gates
 CHECKS = $(CHECKS_RTL) $(CHECKS_SLICE) $(CHECKS_TOP)
 CHECKS_GATES = scan-shift-top scan-shift-top-test
 
-.PHONY: checks checks-gates reset-x reset-x-slice reset-x-top reset-x-test reset-x-gates reset-x-gates-test \
+# Sign-off runs the project's scripts on the routed databases of both levels
+# at freeze and after the kit update: the four-state reset on the RTL and on
+# both netlists, scan shift through all 68 chains and the targets, each with
+# its failing case built from the same databases. Flat timing reads the
+# sign-off folders.
+SIGNOFF_SCRIPTS = flat-timing flat-timing-eco reset-x reset-x-test targets-test \
+	signoff-scripts-frozen signoff-scripts-eco
+SIGNOFF_STATE_CHECKS = reset-x-gates reset-x-gates-test reset-x-gates-top-test scan-shift-top scan-shift-top-test targets targets-final-test
+SIGNOFF_SCRIPTS_JOBS ?= 2
+
+.PHONY: checks checks-gates reset-x reset-x-slice reset-x-top reset-x-test reset-x-gates reset-x-gates-test reset-x-gates-top-test \
 	scan-shift-slice scan-shift-slice-test scan-shift-top scan-shift-top-test unit-assertions unit-assertions-test
 
 checks: $(CHECKS)
@@ -27,6 +36,24 @@ GATES_SLICE_DB ?= $(firstword $(wildcard $(SLICE_FINAL_RESULTS)/6_final.odb) $(S
 GATES_TOP_DB ?= $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
 GATES_SLICE_CHAINS ?= $(SLICE_WORK)/scan_chains.tsv
 GATES_TOP_CHAINS ?= $(TOP_WORK)/scan_chains.tsv
+
+# $(call state_checks,output folder,slice database,top database)
+define state_checks
+$(MAKE) --no-print-directory -k CHECKS_OUT=$(1) TARGETS_OUT=$(1)/targets \
+	GATES_SLICE_DB=$(2) GATES_TOP_DB=$(3) TARGETS_SLICE_FINAL_DB=$(2) TARGETS_TOP_FINAL_DB=$(3) \
+	$(SIGNOFF_STATE_CHECKS)
+endef
+
+.PHONY: signoff-scripts signoff-scripts-frozen signoff-scripts-eco targets-final-cases
+
+signoff-scripts:
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SCRIPTS_JOBS) --output-sync=target $(SIGNOFF_SCRIPTS)
+
+signoff-scripts-frozen:
+	$(call state_checks,$(CHECKS_OUT)/frozen,$(SLICE_FINAL_RESULTS)/6_final.odb,$(TOP_FINAL_RESULTS)/6_final.odb)
+
+signoff-scripts-eco:
+	$(call state_checks,$(CHECKS_OUT)/eco,$(SLICE_KIT_ECO_RESULTS)/6_final.odb,$(TOP_KIT_ECO_RESULTS)/6_final.odb)
 
 # $(call write_netlist,database,netlist)
 write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(CHECKS_OPENROAD) scripts/write_netlist.tcl > $(2:.v=.log) 2>&1
@@ -80,6 +107,19 @@ reset-x-gates-test: $(GATES_SLICE_DB)
 		> $(RESET_X_GATES_OUT)_test/reset_x.out 2>&1
 	grep -q "RESET-X FAIL out_valid is x" $(RESET_X_GATES_OUT)_test/reset_x.out
 	@echo "reset_x.py rejects a slice netlist whose reset register has no input"
+
+# The same on the top's netlist, whose bf_ready register has lost its input
+reset-x-gates-top-test: $(GATES_SLICE_DB) $(GATES_TOP_DB)
+	mkdir -p $(RESET_X_GATES_OUT)_top_test
+	$(call write_netlist,$(GATES_SLICE_DB),$(RESET_X_GATES_OUT)_top_test/pcu_slice.v)
+	CASE_DB=$(GATES_TOP_DB) CASE_OUT=$(RESET_X_GATES_OUT)_top_test/pcu_top.v \
+		$(CHECKS_OPENROAD) tests/cases/reset_x_top_ready_cut.tcl > $(RESET_X_GATES_OUT)_top_test/case.log 2>&1
+	! $(RESET_X) --design designs/pcu_top.json --bench tests/reset_x/pcu_top_reset_x.sv \
+		--out $(RESET_X_GATES_OUT)_top_test \
+		--netlist $(RESET_X_GATES_OUT)_top_test/pcu_top.v $(RESET_X_GATES_OUT)_top_test/pcu_slice.v \
+		> $(RESET_X_GATES_OUT)_top_test/reset_x.out 2>&1
+	grep -q "RESET-X FAIL bf_ready is x" $(RESET_X_GATES_OUT)_top_test/reset_x.out
+	@echo "reset_x.py rejects a top netlist whose bf_ready register has no input"
 
 # Scan shift simulation of the slice, whose chains are stitched after global
 # placement

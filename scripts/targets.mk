@@ -58,3 +58,21 @@ targets-test:
 	$(call targets_case,top_taller,pcu_top,$(TARGETS_TOP_FLOORPLAN_DB),$(TARGETS_TEST)/top_taller.odb,^pcu_top +\| die 2:1 +\|.*\| FAIL$$)
 	$(call targets_case,top_slice_moved,pcu_top,$(TARGETS_TOP_FLOORPLAN_DB),$(TARGETS_TEST)/top_slice_moved.odb,^pcu_top +\| channel between slices 4 and 5 +\|.*\| 14.400 um +\| FAIL$$)
 	$(call targets_case,slice_missing,pcu_slice,$(TARGETS_SLICE_FLOORPLAN_DB),$(TARGETS_TEST)/missing.odb,^pcu_slice +\| SLVT share +\|.*\| no database at .*\| FAIL$$)
+
+# The SLVT row must fail on each level's final database with logic swapped to
+# SLVT, run on the databases that sign-off measures
+TARGETS_FINAL_TEST = $(TARGETS_OUT)/final_test
+
+.PHONY: targets-final-test
+targets-final-test:
+	rm -rf $(TARGETS_FINAL_TEST)
+	mkdir -p $(TARGETS_FINAL_TEST)
+	CASE_IN=$(TARGETS_SLICE_FINAL_DB) CASE_OUT=$(TARGETS_FINAL_TEST)/slice_slvt.odb \
+		$(TARGETS_OPENROAD) tests/cases/targets_slvt_swap.tcl > $(TARGETS_FINAL_TEST)/slice_slvt.build.log 2>&1
+	CASE_IN=$(TARGETS_TOP_FINAL_DB) CASE_OUT=$(TARGETS_FINAL_TEST)/top_slvt.odb \
+		$(TARGETS_OPENROAD) tests/cases/targets_slvt_swap.tcl > $(TARGETS_FINAL_TEST)/top_slvt.build.log 2>&1
+	$(MAKE) --no-print-directory TARGETS_TEST=$(TARGETS_FINAL_TEST) targets-final-cases
+
+targets-final-cases:
+	$(call targets_case,slice_slvt,pcu_slice,$(TARGETS_SLICE_FLOORPLAN_DB),$(TARGETS_FINAL_TEST)/slice_slvt.odb,^pcu_slice +\| SLVT share +\|.*\| FAIL$$)
+	$(call targets_case,top_slvt,pcu_top,$(TARGETS_TOP_FLOORPLAN_DB),$(TARGETS_FINAL_TEST)/top_slvt.odb,^pcu_top +\| SLVT share +\|.*\| FAIL$$)

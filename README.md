@@ -281,7 +281,7 @@ to rebuild them.
 | command | what it does |
 |---|---|
 | `make ci` (the test command, run by `.ci/run`) | lock, design rules, benches, coverage and mutants of both levels; both levels through placement with the constraint, macro and supply checks, and the supply grid check's failing case; the floorplan and scan check of both levels and its failing cases; early sign-off of both levels; the reset, scan-shift and unit assertion simulations, the cell-kind count, the banned-cell count and the kit update check, each with its failing cases; three lanes on twelve threads, the top's four check sessions (its supply grid one net to a session) and the slice's three timing views side by side (889 s for release 1.3 on a clean clone with an empty HOME and nothing else running; earlier layouts, on eight threads with three top sessions: 1,018 s for release 1.1 and 715 s for release 1.0 with nothing else running; 1,069 s for commit a0a8faa beside an eight-thread sign-off run and 1,508 s for commit c9e5f85 beside an eight-thread route; each on a clean clone with an empty HOME) |
-| `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then flat timing of both states, `make targets` and the top's scan shift |
+| `make signoff` | both levels from the sources to GDS, `signoff run` whole on each and on the kit-update ECO of each, then the project's scripts (`make signoff-scripts`): flat timing of both states, the four-state reset on the RTL, and on the routed databases of both levels in both states the gate-level reset, the scan shift through all 68 chains and the targets, each with its failing case built from the same databases |
 | `make top-image-routed` | the routed top's picture in `doc/images/` |
 | `make views` | hand-off views of both levels at frozen sign-off and after the kit-update ECO, in `build/views/frozen` and `build/views/eco`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of `func` and `shift`, and pin order (`make views-frozen` or `make views-eco` for one state) |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants on both levels |
