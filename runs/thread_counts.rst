@@ -118,3 +118,36 @@ Its ``5_route.odb`` is byte for byte the released one, and so is the DEF
 written from each (38,925,306 bytes), as are the lists of routed nets. The
 stage's log differs from the released one only in the paths that it
 prints and in its run times.
+
+The plain make signoff from an empty folder
+===========================================
+
+``make signoff`` with nothing on the command line started at release 1.3
+(tag ``v1.3``) in a clean clone with an empty build folder at 04:17 UTC on
+29 December. Its slice synthesis, floorplan and placement, and the
+synthesized netlist, came out byte for byte equal to the released ones. It
+was in the slice's detailed routing when the session ended, which ended
+the run; no later stage ran. The build machine was then replaced, and the
+released build folder went with it.
+
+The run was not started again at release 1.3, because the top's RTL
+changed at commit 85a168a (``runs/sequencer_enable.rst``) and the top is
+laid out again from that commit. On the new machine, with the build folder
+made from empty, the slice's stages at their pinned four threads took
+8,100 s from synthesis to its hand-off views, beside CI and other runs:
+
+.. code-block:: text
+
+   stage                          elapsed (ORFS log)
+   synthesis                      2:07
+   floorplan, macros, taps, grid  1:45
+   placement                      6:15
+   clock tree                     9:14
+   global route                  14:32
+   detailed route              1:33:15
+   fill, merge, report            2:27
+   Vt swap ECO, fill, report      2:13 (and the ECO's own step)
+
+Their results were not compared with the released slice's, whose files
+are gone; the slice's sign-off on this machine compares its figures with
+the record.
