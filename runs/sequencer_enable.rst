@@ -52,6 +52,9 @@ nothing else comes out, and that ``FRAME_ERROR`` stays clear.
    * - ``signoff run --only mutants``
      - 85a168a with the new bench
      - PASS, top 28 of 30 and 20 of 20, the same two survivors
+   * - ``signoff run --only lock,design,bench,coverage``
+     - 85a168a with the new bench
+     - coverage PASS, 3 of 3 items
    * - ``make unit-assertions``
      - 85a168a with the new bench
      - PASS, 21 runs
