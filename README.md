@@ -24,6 +24,37 @@ the south centre. Supply wiring is hidden in both pictures.
 
 ![routed line slice](doc/images/pcu_slice_routed.png)
 
+## Since release 1.3
+
+The top's RTL has changed after release 1.3, so the layouts and verdicts
+below are those of the release's top, not of the top that the make files
+build from this commit:
+
+- The sequencer lost a beat that was accepted in the cycle after a write
+  that clears `CTRL.ENABLE` (its sample never came out). Commit 85a168a
+  mends it, the reference model processes every beat that the handshake
+  takes, and the top bench sweeps the write across that cycle; the new test
+  fails on the old sequencer and passes on the mended one
+  (`runs/sequencer_enable.rst`). Release 1.3's top has the defect.
+- The slice is unchanged. It was built again from an empty build folder on
+  a new build machine (synthesis to its hand-off views in 8,100 s at four
+  threads, its kit-update ECO in 1,437 s), and `make signoff-slice` and
+  `make signoff-slice-eco` at commit c588d30 gave SIGNOFF PASS (29 and 31
+  checks) with every figure equal to `runs/signoff.csv` (setup +7.8 and
+  +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW).
+- The top is being laid out again from commit 85a168a by the make files,
+  from synthesis through its ECO stages and then the kit-update ECO. At
+  this commit its flow had reached detailed routing; none of its ECO
+  stages, sign-offs or flat timing has run. Until that top signs off in
+  both states and passes flat timing, no release carries the mend.
+- `make signoff` now also runs the four-state reset, the scan shift through
+  all 68 chains and the targets on the routed databases of both levels in
+  both states, each with a failing case built from the same databases
+  (`make signoff-scripts`). It has not yet run whole in this form.
+- CI holds the placed top to its floorplan and scan targets as it holds the
+  slice (`make top-check-floorplan`, with twelve failing cases in
+  `make top-check-floorplan-test`).
+
 ## Releases
 
 Release 1.3 is the commit tagged `v1.3` (its message begins "Release 1.3").
@@ -45,12 +76,12 @@ below, and changes how they are built and checked:
 - Records and documents say what was run and what it showed, and the
   benches and the reference model are locked (`signoff lock`).
 
-The plain `make signoff`, with nothing on the command line, has not yet
-rebuilt the release from an empty build folder: that run is under way, and
-`runs/thread_counts.rst` lists the stages that it has finished and those
-still to run. Until it ends with SIGNOFF PASS at both levels in both
-states, the release's verdicts rest on the databases that release 1.2
-signed off.
+The plain `make signoff`, with nothing on the command line, did not
+rebuild release 1.3 from an empty build folder: its run ended in the
+slice's detailed routing, with synthesis to placement byte for byte equal
+to the release, and it was not started again at release 1.3
+(`runs/thread_counts.rst`). The release's verdicts rest on the databases
+that release 1.2 signed off.
 
 Release 1.2 is the commit tagged `v1.2` (its message begins "Release 1.2").
 It hands over both levels at frozen sign-off and after the kit update
@@ -131,8 +162,8 @@ folder at commit b5bb7c5 made both again byte for byte and signed them off.
 The top's figures at freeze come from the whole sign-off of the rebuilt top
 (commit 3e5dc62, every ECO stage at eight threads, `runs/top_rebuild.rst`),
 and the flat ones at freeze from that run's netlist and extraction with the
-signed-off slice. The benches, coverage and mutants hold from commit 0d79e96
-onward. The top's figures on the updated kit come from the whole sign-off
+signed-off slice. The slice's bench, coverage and mutants hold from commit
+0d79e96 onward, and the top's from commit f38c752 (`runs/sequencer_enable.rst`). The top's figures on the updated kit come from the whole sign-off
 of the rebuilt top's kit-update ECO (`kit_eco_flat`, commit 0fceaa5, every
 stage at six threads, `runs/top_rebuild.rst`), and the flat ones after the
 kit update from that run's netlist and extraction with the slice's kit-ECO
@@ -181,9 +212,9 @@ SS and FF (`eco_flat_swap`: 4 for setup, 34 for hold). Release 1.1's top
 (`runs/top_eco_route.rst`) signed off too, but came from older placement
 hooks and constraints and missed flat timing by 41.1 ps.
 
-The RTL of both levels is frozen at commit 0d79e96 (RTL freeze in
-`doc/plan.rst`). From there on an RTL change needs a reason from a report, a
-review or a failing test.
+The slice's RTL is frozen at commit 0d79e96 and the top's at 85a168a (RTL
+freeze in `doc/plan.rst`); release 1.3's top was laid out from 0d79e96. An
+RTL change needs a reason from a report, a review or a failing test.
 
 The top's kit-update ECO (`make top-kit-eco`, eight stages in
 `eco/top_eco.mk`) signs off on the updated kit as the make files build it
@@ -255,12 +286,12 @@ Open:
   that catch them: its design check refuses a bench that binds into the
   design, and its mutant runs simulate a flattened netlist. The project's
   own `make unit-assertions` checks the four behaviours instead.
-- The plain `make signoff` from an empty build folder has not finished
-  (`runs/thread_counts.rst`).
+- The plain `make signoff` has not run whole from an empty build folder
+  since release 1.2 (`runs/thread_counts.rst`).
 - Release 1.4 (hold-buffer, area and power recovery of the slice on the
   updated kit) has started with the hold buffers sorted by class
-  (`runs/slice_hold_classes.rst`); nothing of it is built into the
-  released states yet.
+  (`runs/slice_hold_classes.rst`) and is deferred behind the sequencer's
+  mend; nothing of it is built into the released states.
 - `signoff/pending` is empty: no item of either level stands open there.
 
 ## Using it
