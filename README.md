@@ -39,7 +39,7 @@ build from this commit:
 - The slice is unchanged. It was built again from an empty build folder on
   a new build machine (synthesis to its hand-off views in 8,100 s at four
   threads, its kit-update ECO in 1,437 s), and `make signoff-slice` and
-  `make signoff-slice-eco` at commit c588d30 gave SIGNOFF PASS (29 and 31
+  `make signoff-slice-eco` at commit d379546 gave SIGNOFF PASS (29 and 31
   checks) with every figure equal to `runs/signoff.csv` (setup +7.8 and
   +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW).
 - The top is being laid out again from commit 85a168a by the make files,
