@@ -6,6 +6,8 @@
 TOP_WORK ?= build/pcu_top
 TOP_PLATFORM_DIR ?= build/platform/asap7
 TOP_THREADS ?= 4
+# Detailed routing of the top, the flow's longest stage, runs at eight
+TOP_ROUTE_THREADS ?= 8
 
 # Slice abstract: the placed slice's LEF and one Liberty view a corner
 TOP_SLICE_VIEWS ?= build/pcu_slice/views
@@ -209,8 +211,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call src,flow/pcu_top/rou
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_WORK)/route.log 2>&1
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call threads,TOP_ROUTE_THREADS)
+	$(filter-out NUM_CORES=%,$(TOP_ORFS)) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_WORK)/route.log 2>&1
 
 # Final report, netlist and GDS with the slices' layout merged in
 
@@ -234,7 +236,7 @@ bump-sources: $(TOP_RESULTS)/2_floorplan.odb
 .PHONY: bump-sources
 
 # Every stage that builds a database holds its thread count as a setting
-$(addprefix $(TOP_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.gds): \
+$(addprefix $(TOP_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 6_final.gds): \
 	$(call threads,TOP_THREADS)
 
 include flow/pcu_top/eco.mk

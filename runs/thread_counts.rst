@@ -25,9 +25,14 @@ database and makes that count a setting of the stage:
    * - the slice's flow from synthesis to GDS, its Vt swap ECO, its views
      - ``SLICE_THREADS``
      - 4
-   * - the top's flow from synthesis to GDS, the hand-off views
+   * - the top's flow from synthesis to GDS except detailed routing, the
+       hand-off views
      - ``TOP_THREADS``
      - 4
+   * - the top's detailed routing and fill (``5_route.odb``), from the
+       layout of commit 85a168a on
+     - ``TOP_ROUTE_THREADS``
+     - 8
    * - the frozen top's ECO stages (``eco_route``, ``eco``, ``eco_fix``,
        ``eco_flat``, ``eco_trim``, ``eco_block``, ``eco_flat_swap``,
        ``eco_close``), each with its final report and GDS
@@ -151,3 +156,15 @@ made from empty, the slice's stages at their pinned four threads took
 Their results were not compared with the released slice's, whose files
 are gone; the slice's sign-off on this machine compares its figures with
 the record.
+
+The top's detailed routing at eight threads
+===========================================
+
+The top laid out anew for the RTL of commit 85a168a reached detailed
+routing at four threads on the new build machine: the first pass took
+1:36:52 and the first optimization pass had reached 60 % after 55 minutes
+when the session's stop ended it. Detailed routing now runs at its own
+count, ``TOP_ROUTE_THREADS`` (8), a setting of that stage alone, so the
+databases from synthesis to global routing, built at four, stay as they
+are. No released database was routed at eight; the top's layout from
+85a168a on is the first.

@@ -52,8 +52,10 @@ signoff-scripts:
 signoff-scripts-frozen:
 	$(call state_checks,$(CHECKS_OUT)/frozen,$(SLICE_FINAL_RESULTS)/6_final.odb,$(TOP_FINAL_RESULTS)/6_final.odb)
 
+# The kit-update top's last stage (TOP_KIT_LAST_RESULTS, eco/top_eco.mk) is
+# the database that its sign-off reads and that is handed off
 signoff-scripts-eco:
-	$(call state_checks,$(CHECKS_OUT)/eco,$(SLICE_KIT_ECO_RESULTS)/6_final.odb,$(TOP_KIT_ECO_RESULTS)/6_final.odb)
+	$(call state_checks,$(CHECKS_OUT)/eco,$(SLICE_KIT_ECO_RESULTS)/6_final.odb,$(TOP_KIT_LAST_RESULTS)/6_final.odb)
 
 # $(call write_netlist,database,netlist)
 write_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(CHECKS_OPENROAD) scripts/write_netlist.tcl > $(2:.v=.log) 2>&1
