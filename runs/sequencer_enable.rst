@@ -66,5 +66,71 @@ Layout
 ======
 
 The top is laid out again from 85a168a by the make files, from synthesis
-through its ECO stages, and then through the kit-update ECO. The status of
-those runs is in the README.
+through its ECO stages, and then through the kit-update ECO, in the build
+folder of the new build machine, whose slice was built there from an empty
+folder (the README gives its sign-off).
+
+Flow
+----
+
+Synthesis to global routing ran at four threads (``TOP_THREADS``). Global
+routing's repair ended at -198.3 ps of setup slack in the flow's mode, whose
+worst endpoints are the scan enable into the register port's flops at the
+core rate, a check that no sign-off mode makes (``flow/pcu_top/eco.mk``), and
++10.1 ps of hold. Detailed routing first ran at four threads and was ended by
+a session's stop in its second pass; run again at eight
+(``TOP_ROUTE_THREADS``), it passed through the same violation counts (3,670
+after the first pass, 1,963 and 1,934 at 50 % and 60 % of the second) and
+ended with 0 violations after 1:58:41. ``make top-final`` took 7,663 s from
+detailed routing to the GDS, ending at 03:01 UTC on 30 December.
+
+Checks on the routed base
+-------------------------
+
+The project's checks of ``make signoff-scripts`` ran on the base variant's
+routed database (``build/pcu_top/.../base/6_final.odb``, not yet the
+database that signs off) with the signed-off slice, in a scratch output
+folder (1,586 s):
+
+.. code-block:: text
+
+   RESET-X PASS pcu_slice, 200 cycles checked after a 2-cycle reset, scan_out left out
+   RESET-X PASS pcu_top, 798 cycles checked after a 40 ns reset, one write and one read, scan_out left out
+   reset_x.py rejects a top netlist whose bf_ready register has no input
+   SCAN-SHIFT PASS 68 chains, 32816 flops, 668 steps
+   scan_shift.py rejects the top with two slice chains crossed
+   pcu_top   | SLVT share    | at most 28% of cells           | 15.1% (1445 of 9551)   | PASS
+   pcu_top   | die 2:1       | width = 2 x height +- 0.002 um | 768.480 x 384.240 um   | PASS
+   targets pcu_top: all targets met
+   targets.tcl fails on slice_slvt
+   targets.tcl fails on top_slvt
+
+The new failing cases (the top's ``bf_ready`` register cut, the SLVT swap
+of each final database) are so seen to fail on routed databases. On the
+slice's routed databases of both states (frozen and after the kit update),
+run alone: its gate-level reset case fails with ``out_valid`` unknown, its
+scan shift passes (8 chains, 3,934 flops) and its swapped-input case fails,
+and its targets pass (SLVT 6.5 % and 6.7 %). The slice's gate-level reset
+itself ran on the frozen database only, within the top's run above.
+
+Routing ECO
+-----------
+
+``eco_route`` applies to the new layout as written: the split by name
+finds the gather's widest load-enable buffer net in ``u_gather/_563_``'s
+fan-out::
+
+   [INFO FLW-0957] eco_route: 62 loads of u_gather/place7498 shared among 3 copies
+
+Its repair, in func at SS and FF with the flow's parasitics for unchanged
+nets and placement estimates for the others::
+
+                                          before bus chains   repaired
+   setup worst slack at slow (ps)          -22.5      -22.5        9.4
+   setup total negative slack              -53.7      -53.7        0.0
+   hold worst slack at fast (ps)           -11.7      -11.7        5.1
+   hold total negative slack               -98.3      -86.5        0.0
+   slew violations                            67         20          0
+   capture bus: 396 repeaters removed, 818 buffers placed along the channel
+   drivers upsized for slew: 81, split buffers: 3
+   cells added 942, removed 396, moved or resized 86, nets changed 1489, nets routed 10720
