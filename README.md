@@ -50,7 +50,10 @@ build from this commit:
 - `make signoff` now also runs the four-state reset, the scan shift through
   all 68 chains and the targets on the routed databases of both levels in
   both states, each with a failing case built from the same databases
-  (`make signoff-scripts`). It has not yet run whole in this form.
+  (`make signoff-scripts`). It has not yet run whole in this form. Its
+  checks have run on the routed slice of both states and on the routed top
+  before its ECO stages, where they pass and their failing cases fail
+  (`runs/sequencer_enable.rst`).
 - CI holds the placed top to its floorplan and scan targets as it holds the
   slice (`make top-check-floorplan`, with twelve failing cases in
   `make top-check-floorplan-test`).
@@ -304,10 +307,11 @@ stage depends on the content of the committed files that it reads (stamps in
 `build/stamps`) and on settings files that make rewrites only when their
 text changes, so a fresh checkout over a kept build folder redoes only the
 stages whose inputs changed. Each stage's thread count is among its
-settings (`SLICE_THREADS`, `TOP_THREADS`, `TOP_ECO_THREADS`,
-`SLICE_KIT_ECO_THREADS`, `TOP_KIT_ECO_THREADS`), and the defaults are the
-counts that built the released databases: give no count on the command line
-to rebuild them.
+settings (`SLICE_THREADS`, `TOP_THREADS`, `TOP_ROUTE_THREADS`,
+`TOP_ECO_THREADS`, `SLICE_KIT_ECO_THREADS`, `TOP_KIT_ECO_THREADS`), and the
+defaults are the counts that built the released databases, or for the top's
+detailed routing (eight) the databases under way from commit 85a168a: give
+no count on the command line to rebuild them.
 
 | command | what it does |
 |---|---|
