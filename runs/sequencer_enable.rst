@@ -152,3 +152,24 @@ for setup::
    setup total negative slack               -1.3        0.0
    hold worst slack at fast (ps)           -24.8       -1.9
    hold total negative slack               -54.3       -1.9
+
+Fix stage
+---------
+
+``eco_fix`` added 30 slew repeaters and one hold cell
+(``u_fanout_south/row_sample[35]``, -1.9 ps at FF) and routed their 62 nets
+among the 10,689 held ones. Five attempts (``TOP_FIX_ATTEMPTS`` is 6): the
+fresh-session checks counted 22, 9, 9, 1 and 0 markers on routed nets, the
+others lying on held metal. Its report (func, flow view)::
+
+                                          before      after
+   setup worst slack at slow (ps)           14.2       14.2
+   hold worst slack at fast (ps)            -1.9        2.5
+   slew violations                           365        325
+
+The slew counts are over the stage's own target (``TOP_FIX_SLEW_TARGET``,
+315 ps), which is not the sign-off limit; sign-off has not yet read this
+top. The stage ended at 06:16 UTC, about five hours and twenty minutes
+after detailed routing started. ``eco_flat``, ``eco_trim``, ``eco_block``
+and ``eco_flat_swap`` have not run, nor the kit-update ECO, sign-off in
+either state, flat timing or ``make signoff``.
