@@ -170,6 +170,23 @@ others lying on held metal. Its report (func, flow view)::
 The slew counts are over the stage's own target (``TOP_FIX_SLEW_TARGET``,
 315 ps), which is not the sign-off limit; sign-off has not yet read this
 top. The stage ended at 06:16 UTC, about five hours and twenty minutes
-after detailed routing started. ``eco_flat``, ``eco_trim``, ``eco_block``
-and ``eco_flat_swap`` have not run, nor the kit-update ECO, sign-off in
-either state, flat timing or ``make signoff``.
+after detailed routing started.
+
+Flat swap round
+---------------
+
+``eco_flat`` (Vt swaps, with the functional core inputs' budgets 51 ps
+tighter, ``TOP_FLAT_INPUT_SHIFT``, in that session alone) swapped 7 cells
+and ended short in that tightened view::
+
+                                          before      after
+   setup worst slack at slow (ps)           14.1      -34.1
+   setup total negative slack                0.0     -546.2
+   hold worst slack at fast (ps)             2.6        2.6
+
+The stage passes on its report whatever the slack, and ``eco_trim`` and
+``eco_block`` after it are the stages that work on such paths; whether
+they close them on this layout is not known. ``eco_trim`` had started
+when the session stopped; it, ``eco_block`` and ``eco_flat_swap`` have
+not run to their end, nor the kit-update ECO, sign-off in either state,
+flat timing or ``make signoff``.

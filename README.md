@@ -44,12 +44,14 @@ build from this commit:
   +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW).
 - The top is being laid out again from commit 85a168a by the make files,
   from synthesis through its ECO stages and then the kit-update ECO. At
-  this commit its flow has routed with no violation, and three of its seven
-  ECO stages have run (routing ECO, swap ECO, fix stage; flow view in func
-  after the fix stage: setup +14.2 ps at SS, hold +2.5 ps at FF). The
-  routing ECO's split by name still finds its net in the new layout.
-  `eco_flat`, `eco_trim`, `eco_block` and `eco_flat_swap`, the kit-update
-  ECO, both sign-offs and flat timing have not run
+  this commit its flow has routed with no violation, and four of its seven
+  ECO stages have run (routing ECO, swap ECO, fix stage, flat swap round;
+  flow view in func after the fix stage: setup +14.2 ps at SS, hold +2.5 ps
+  at FF; the flat swap round's own view, with the core inputs' budgets
+  51 ps tighter, ends at -34.1 ps). The routing ECO's split by name still
+  finds its net in the new layout. `eco_trim`, `eco_block` and
+  `eco_flat_swap`, the kit-update ECO, both sign-offs and flat timing have
+  not run
   (`runs/sequencer_enable.rst`). Until that top signs off in both states
   and passes flat timing, no release carries the mend.
 - `make signoff` now also runs the four-state reset, the scan shift through
