@@ -185,8 +185,21 @@ and ended short in that tightened view::
    hold worst slack at fast (ps)             2.6        2.6
 
 The stage passes on its report whatever the slack, and ``eco_trim`` and
-``eco_block`` after it are the stages that work on such paths; whether
-they close them on this layout is not known. ``eco_trim`` had started
-when the session stopped; it, ``eco_block`` and ``eco_flat_swap`` have
-not run to their end, nor the kit-update ECO, sign-off in either state,
-flat timing or ``make signoff``.
+``eco_block`` after it are the stages that work on such paths.
+
+Hold trim: does not apply
+-------------------------
+
+``eco_trim`` fails on this layout. It may remove at most two hold buffers
+(``TOP_TRIM_LIMIT``) where hold keeps 5 ps beside the buffer's own delay,
+and every candidate on the short paths failed that test, for example::
+
+   [INFO FLW-0940] hold_trim: u_gather/hold10439 kept, hold at FF 8.551 ps through it, its delay 9.277 ps
+   ERROR: no hold buffer could be removed
+
+so ``make top-eco-flat-swap`` stopped there (12,466 s for the chain from
+the routing ECO). The hold trim was written for the paths from
+``env_ready`` of the earlier layout; on this one the paths left 34.1 ps
+short in the tightened view need another fix. ``eco_block``,
+``eco_flat_swap``, the kit-update ECO, sign-off in either state, flat
+timing and ``make signoff`` have not run.

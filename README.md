@@ -49,7 +49,9 @@ build from this commit:
   flow view in func after the fix stage: setup +14.2 ps at SS, hold +2.5 ps
   at FF; the flat swap round's own view, with the core inputs' budgets
   51 ps tighter, ends at -34.1 ps). The routing ECO's split by name still
-  finds its net in the new layout. `eco_trim`, `eco_block` and
+  finds its net in the new layout. The hold trim (`eco_trim`) does not
+  apply to it: no hold buffer passes its removal test, so the stage fails
+  and `make top-eco-flat-swap` stops there. `eco_block` and
   `eco_flat_swap`, the kit-update ECO, both sign-offs and flat timing have
   not run
   (`runs/sequencer_enable.rst`). Until that top signs off in both states
