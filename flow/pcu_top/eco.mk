@@ -341,13 +341,18 @@ $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_FLAT_RESULTS)/6_final.v $(TOP_FLAT_RESULTS
 top-eco-flat: $(TOP_FLAT_RESULTS)/6_final.gds
 
 # Hold buffers off the paths that the flat swap round left short
-# (flow/pcu_top/hold_trim.tcl): on the rebuilt top its paths from env_ready
-# stayed 5.7 ps short at SS with the budgets as flat timing counts them, every
-# cell on them SLVT, three of them hold buffers on env_ready with 16.8 ps of
-# hold to spare at FF. A hold buffer goes while hold through it keeps
-# TOP_TRIM_HOLD_MARGIN ps beside its own delay, at most TOP_TRIM_LIMIT of
-# them; the merged nets are routed among held ones, with the fix stage's
-# route attempts.
+# (flow/pcu_top/hold_trim.tcl), a variant beside the stages that sign off.
+# It ran on the top of release 1.3 (commit 64fc31c, tag v1.3), laid out from
+# commit 0d79e96, whose paths from env_ready stayed 5.7 ps short at SS with
+# the budgets as flat timing counts them, every cell on them SLVT, three of
+# them hold buffers on env_ready with 16.8 ps of hold to spare at FF. A hold
+# buffer goes while hold through it keeps TOP_TRIM_HOLD_MARGIN ps beside its
+# own delay, at most TOP_TRIM_LIMIT of them; the merged nets are routed among
+# held ones, with the fix stage's route attempts. On the top laid out from
+# commit 85a168a no hold buffer passes that test, so the stage stops with an
+# error (runs/sequencer_enable.rst), and the slice-input repeaters below take
+# the flat swap round's route instead. Neither the hand-off views nor the
+# kit-update ECO take this variant.
 TOP_TRIM_VARIANT = eco_trim
 TOP_TRIM_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_TRIM_VARIANT)
 TOP_TRIM_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_TRIM_VARIANT)
@@ -379,9 +384,9 @@ $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/6_final.v $(TOP_TRIM_RESULTS
 top-eco-trim: $(TOP_TRIM_RESULTS)/6_final.gds
 
 # Repeaters at slice inputs with slow edges, the fix stage's ECO_BLOCK_* on
-# the hold trim's route, as the kit-update ECO's closing stage gives them. On
-# the rebuilt top, flat timing with the flow's extraction after the hold trim
-# missed setup at SS by 30.0 ps on one endpoint, slice 0's reset register
+# the flat swap round's route, as the kit-update ECO's closing stage gives
+# them. On the top of release 1.3, flat timing with the flow's extraction
+# after the hold trim missed setup at SS by 30.0 ps on one endpoint, slice 0's reset register
 # behind its rst_n pin, which the top's own timing meets by 46.1 ps through
 # the slice's model: the pin sees 261.5 ps of slew at the end of a 34.7 fF
 # net. A slice input over TOP_BLOCK_SLEW ps at SS with under
@@ -403,11 +408,11 @@ $(TOP_BLOCK_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_eco_block.txt: privat
 $(STAGE_SETTINGS)/pcu_top_eco_block.txt: settings-force
 	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
 
-$(TOP_BLOCK_RESULTS)/5_route.odb: $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+$(TOP_BLOCK_RESULTS)/5_route.odb: $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) \
 		$(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_block.txt
-	@test $(TOP_TRIM_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_TRIM_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_TRIM_RESULTS)/6_final.spef,$(TOP_BLOCK_RESULTS),$(TOP_BLOCK_REPORTS),$(TOP_BLOCK_LOGS),$(TOP_ECO_OPENROAD),0,0)
+	@test $(TOP_FLAT_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FLAT_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FLAT_RESULTS)/6_final.spef,$(TOP_BLOCK_RESULTS),$(TOP_BLOCK_REPORTS),$(TOP_BLOCK_LOGS),$(TOP_ECO_OPENROAD),0,0)
 
 $(TOP_BLOCK_RESULTS)/6_final.gds: $(TOP_BLOCK_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_BLOCK_VARIANT) do-finish > $(TOP_WORK)/eco_block_final.log 2>&1
