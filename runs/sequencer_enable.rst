@@ -203,3 +203,63 @@ the routing ECO). The hold trim was written for the paths from
 short in the tightened view need another fix. ``eco_block``,
 ``eco_flat_swap``, the kit-update ECO, sign-off in either state, flat
 timing and ``make signoff`` have not run.
+
+Chain without the hold trim
+---------------------------
+
+Commit 8ece735 takes ``eco_trim`` out of the chain: the slice-input
+repeaters (``eco_block``) now start from the flat swap round's route, and
+``eco_trim`` stays in ``flow/pcu_top/eco.mk`` as a variant that no stage,
+hand-off view or kit-update stage reads. ``make -n top-eco-flat-swap``
+names the variants ``eco_route``, ``eco``, ``eco_fix``, ``eco_flat``,
+``eco_block`` and ``eco_flat_swap`` and no other. Whether ``eco_block`` and
+the flat timing's own swaps (``eco_flat_swap``) close the paths that the
+flat swap round leaves short is not known: neither has run on this layout.
+
+The gather's load-enable tree, read on the new top's placement
+(``3_place.odb``): ``env_ready`` enters at (454.6, 383.1) um through
+``input287``, and the gather's OR5 (``u_gather/_563_``, at 443.9, 375.3 um)
+drives four load-enable buffers whose loads spread over 76 um of the
+gather along y = 374 to 381 um:
+
+.. code-block:: text
+
+   buffer                 at (um)          loads   loads' x (um)     centre (um)
+   u_gather/place7498     444.4, 376.7        62   446.6 to 456.9   452.5, 378.6
+   u_gather/place7495     440.2, 377.7        17   416.1 to 439.7   427.0, 377.1
+   u_gather/place7496     413.2, 377.2        12   401.8 to 414.0   406.2, 377.3
+   u_gather/place7497     412.7, 377.2        45   381.1 to 402.5   393.3, 377.4
+
+On this placement the fix stage's buffer moves with the kit-update closing
+stage's settings (``ECO_MOVE_*``: a buffer more than 30 um from its loads'
+centre whose driver lies within 20 um of it), which closed the kit-update
+top's paths, would move none of the four: ``place7497`` stands 19 um from
+its loads' centre and its driver 51 um. The routing ECO's split of
+``place7498`` comes later and was not read here.
+
+On a replaced build machine
+---------------------------
+
+The build machine was replaced again before the next session, and its
+build folder went with it. The make files rebuilt everything from an empty
+folder at commit 8ece735, each stage at its pinned thread count:
+``make top-final`` from 14:27 UTC on 30 December (the slice through its ECO
+and views, then the top), and beside it, once the slice's views were
+written, ``make slice-kit-eco``, ``make signoff-slice`` and
+``make signoff-slice-eco``.
+
+- The slice's kit-update ECO (1,164 s) gave the record's figures in
+  ``runs/slice_kit_eco.rst``: 1 slew buffer, one held net (``_00965_``)
+  routed again after the routing check, two route attempts, setup at SS
+  -21.5 ps on 10 endpoints before, no banned instance.
+- ``make signoff-slice`` (1,153 s): SIGNOFF PASS, 29 checks, setup
+  +7.8 ps, hold +3.4 ps, 58.943 mW, every figure equal to
+  ``runs/signoff.csv``.
+- The top's global routing ended at -198.26 ps of setup in the flow's mode
+  and +10.05 ps of hold, the figures of the run above.
+- ``make signoff-slice-eco`` (1,623 s): SIGNOFF PASS, 31 checks, setup
+  +3.5 ps, hold +1.5 ps, 59.09 mW, equal to ``runs/signoff.csv``.
+- The top's detailed routing at eight threads passed through the same
+  violation count after its first pass (3,670) as the run above.
+- ``.ci/run`` on a clean clone of 8ece735 with an empty ``HOME`` passed in
+  1,578 s, at nice 10 beside the slice's detailed routing.

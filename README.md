@@ -41,21 +41,27 @@ build from this commit:
   threads, its kit-update ECO in 1,437 s), and `make signoff-slice` and
   `make signoff-slice-eco` at commit d379546 gave SIGNOFF PASS (29 and 31
   checks) with every figure equal to `runs/signoff.csv` (setup +7.8 and
-  +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW).
+  +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW). The machine was
+  then replaced again and the slice rebuilt from empty once more at commit
+  8ece735: its kit-update ECO in 1,164 s, and both sign-offs SIGNOFF PASS
+  (29 and 31 checks) with the same figures.
 - The top is being laid out again from commit 85a168a by the make files,
-  from synthesis through its ECO stages and then the kit-update ECO. At
-  this commit its flow has routed with no violation, and four of its seven
-  ECO stages have run (routing ECO, swap ECO, fix stage, flat swap round;
-  flow view in func after the fix stage: setup +14.2 ps at SS, hold +2.5 ps
-  at FF; the flat swap round's own view, with the core inputs' budgets
-  51 ps tighter, ends at -34.1 ps). The routing ECO's split by name still
-  finds its net in the new layout. The hold trim (`eco_trim`) does not
-  apply to it: no hold buffer passes its removal test, so the stage fails
-  and `make top-eco-flat-swap` stops there. `eco_block` and
-  `eco_flat_swap`, the kit-update ECO, both sign-offs and flat timing have
-  not run
-  (`runs/sequencer_enable.rst`). Until that top signs off in both states
-  and passes flat timing, no release carries the mend.
+  from synthesis through its ECO stages and then the kit-update ECO. Its
+  flow has routed with no violation, and four of its ECO stages have run
+  (routing ECO, swap ECO, fix stage, flat swap round; flow view in func
+  after the fix stage: setup +14.2 ps at SS, hold +2.5 ps at FF; the flat
+  swap round's own view, with the core inputs' budgets 51 ps tighter, ends
+  at -34.1 ps). Those runs' build folder was lost with the machine; the
+  rebuild from empty at 8ece735 gave the same global-routing figures and
+  the same violation counts in detailed routing, and had not reached the
+  ECO stages when this was written. The hold trim (`eco_trim`) does not
+  apply to the new layout (no hold buffer passes its removal test), so it
+  is now a variant outside the build and the slice-input repeaters
+  (`eco_block`) take the flat swap round's route. `eco_block` and
+  `eco_flat_swap`, the kit-update ECO, both sign-offs of the top and flat
+  timing have not run on this layout (`runs/sequencer_enable.rst`). Until
+  that top signs off in both states and passes flat timing, no release
+  carries the mend.
 - `make signoff` now also runs the four-state reset, the scan shift through
   all 68 chains and the targets on the routed databases of both levels in
   both states, each with a failing case built from the same databases
@@ -276,6 +282,10 @@ Open:
   slice's bench, mutants and RTL checks 426 s; the top's bench and mutants
   489 s. On a loaded CI host the same steps have taken up to 2.3 times as
   long, so the 20 minutes hold while CI has the machine to itself.
+  Commit 8ece735 passed on a clean clone with an empty HOME in 1,578 s,
+  at nice 10 beside the slice's detailed routing at four threads (load
+  average 7.9 at its end; slice placement 743 s, top placement 656 s, top
+  checks 177 s); its time with the machine to itself was not measured.
   Earlier figures: release 1.0, as committed before these CI lines were written into
   the README, passed on a clean clone with an empty HOME in 715 s with
   nothing else running (load
