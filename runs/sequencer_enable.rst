@@ -260,6 +260,9 @@ written, ``make slice-kit-eco``, ``make signoff-slice`` and
 - ``make signoff-slice-eco`` (1,623 s): SIGNOFF PASS, 31 checks, setup
   +3.5 ps, hold +1.5 ps, 59.09 mW, equal to ``runs/signoff.csv``.
 - The top's detailed routing at eight threads passed through the same
-  violation count after its first pass (3,670) as the run above.
+  violation count after its first pass (3,670) as the run above and ended
+  with 0 violations at 19:47 UTC. Its fill, final report and GDS were
+  running, and the ECO stages waiting for them, when the session's stop
+  ended the runs.
 - ``.ci/run`` on a clean clone of 8ece735 with an empty ``HOME`` passed in
   1,578 s, at nice 10 beside the slice's detailed routing.

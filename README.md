@@ -53,8 +53,8 @@ build from this commit:
   swap round's own view, with the core inputs' budgets 51 ps tighter, ends
   at -34.1 ps). Those runs' build folder was lost with the machine; the
   rebuild from empty at 8ece735 gave the same global-routing figures and
-  the same violation counts in detailed routing, and had not reached the
-  ECO stages when this was written. The hold trim (`eco_trim`) does not
+  the same violation counts in detailed routing, which again ended with 0
+  violations; its ECO stages had not started when this was written. The hold trim (`eco_trim`) does not
   apply to the new layout (no hold buffer passes its removal test), so it
   is now a variant outside the build and the slice-input repeaters
   (`eco_block`) take the flat swap round's route. `eco_block` and
