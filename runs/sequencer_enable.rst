@@ -266,3 +266,64 @@ written, ``make slice-kit-eco``, ``make signoff-slice`` and
   ended the runs.
 - ``.ci/run`` on a clean clone of 8ece735 with an empty ``HOME`` passed in
   1,578 s, at nice 10 beside the slice's detailed routing.
+
+Hold buffers on the input stems
+-------------------------------
+
+The build folder came back in the next session, without the ``build``
+link, which was made again by hand. ``make top-final`` finished the base
+variant's final report and GDS (507 s), and ``make top-eco-flat-swap``
+started the ECO chain at 20:59 UTC on 30 December. The routing ECO
+(8 threads) ended at 23:07 UTC with the figures above (+9.4 ps setup, +5.1 ps
+hold, 0 slew violations, one route attempt).
+
+The paths short in the flat swap round's view were read on the routing
+ECO's final database (``eco_route/6_final.odb`` with its extraction, func,
+the functional core inputs' budgets 51 ps tighter as in ``eco_flat``,
+scratch sessions, not a stage of the make files). Two families of paths
+stand out, each behind hold buffers in series on the input's stem:
+
+.. code-block:: text
+
+   from       to                                slack at SS   hold buffers on the path (delay at SS)
+   bf_valid   u_flow_control/credits[2]/D         -52.3 ps    hold10462 28.7, hold10464 18.3, hold10466 21.6
+   env_ready  u_gather/env_last/D                 -36.2 ps    u_gather/hold10439 17.2, hold10459 16.5,
+                                                              hold10507 18.9, hold10460 24.2
+
+On ``env_ready`` the four buffers lie between ``input287`` and the
+gather's load-enable OR (``u_gather/_563_``); hold at FF through them is
+held by a few registers beside the port, not by the load-enable tree:
+``release_slots`` +6.7 ps, ``env_valid`` +9.0 ps, ``env_pair[0]``
++14.0 ps, ``env_data[62]`` +19.1 ps. Hold repair put the delay on the stem,
+where one cell serves every short endpoint, and so on the setup path of
+every load-enable register as well. The hold trim cannot take them off,
+since hold through each of them is short by itself.
+
+``flow/pcu_top/hold_push.tcl`` moves that delay to the endpoints: in the
+tightened view it removes hold buffers on the worst setup path while that
+path is short of 2 ps, then gives each endpoint short of 2 ps of hold at
+FF a ``BUFx2_ASAP7_75t_R`` at its pin where setup to it keeps 40 ps, in up
+to three rounds, and fails if an endpoint stays short. A scratch run on the
+routing ECO's final database (4 threads, setup guard 30 ps, before the swap
+ECO and fix stage had mended its other hold misses)::
+
+                                       before  stems out      after
+   setup worst slack at slow (ps)        -52.3        4.7        4.7
+   setup total negative slack           -682.3        0.0        0.0
+   hold worst slack at fast (ps)         -24.8      -32.9        2.2
+   hold total negative slack             -54.3     -380.6        0.0
+   hold buffers removed 6: hold10462 u_gather/hold10439 hold10464
+     u_gather/hold10459 hold10466 u_gather/hold10507
+   hold cells added 70
+   nets routed 114
+
+The figures after are from placement estimates of the changed nets; most
+of the 70 hold cells mend misses that the swap ECO and fix stage mend in
+the chain. The endpoints that took two cells (``u_sequencer/state[2]``,
+the credit counter's ``holdoff[*]``, ``u_sequencer/held_valid``,
+``release_slots``, ``env_valid``) had 122 to 210 ps of setup at SS.
+
+The make files now run it as a stage of its own, ``eco_push``
+(``make top-eco-push``), between the slice-input repeaters and the flat
+timing's swap round, which reads its route; its nets are routed among held
+ones with the fix stage's route attempts and checks.

@@ -34,8 +34,8 @@ database and makes that count a setting of the stage:
      - ``TOP_ROUTE_THREADS``
      - 8
    * - the frozen top's ECO stages (``eco_route``, ``eco``, ``eco_fix``,
-       ``eco_flat``, ``eco_trim``, ``eco_block``, ``eco_flat_swap``,
-       ``eco_close``), each with its final report and GDS
+       ``eco_flat``, ``eco_trim``, ``eco_block``, ``eco_push``,
+       ``eco_flat_swap``, ``eco_close``), each with its final report and GDS
      - ``TOP_ECO_THREADS``
      - 8
    * - the slice's kit-update ECO

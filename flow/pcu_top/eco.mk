@@ -424,17 +424,63 @@ $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESU
 .PHONY: top-eco-block
 top-eco-block: $(TOP_BLOCK_RESULTS)/6_final.gds
 
+# Hold delay moved from shared input stems to the endpoints that need it
+# (flow/pcu_top/hold_push.tcl), on the slice-input repeaters' route. On the
+# top laid out from commit 85a168a the routing ECO's hold repair left four
+# hold buffers in series on env_ready before the gather's load-enable OR and
+# three on bf_valid before the sequencer's framing logic, about 70 ps at SS
+# on each of the paths that flat timing, counting the inputs' budgets from its
+# later reference, found short: with the functional core inputs' budgets 51 ps
+# tighter (TOP_FLAT_INPUT_SHIFT), the worst paths from bf_valid and env_ready
+# stood at -52.3 and -36.2 ps on the routing ECO's route, where the registers
+# that needed the delay for hold (the credit counter's hold-off, the
+# sequencer's state, release_slots, env_valid) had 122 to 210 ps of setup to
+# spare. A hold buffer on the worst setup path goes while that path is short of
+# the fix stage's setup margin, at most TOP_PUSH_LIMIT of them; every endpoint
+# then short of the fix stage's hold margin at FF gets a hold cell at its pin
+# where setup keeps the fix stage's guard, in up to TOP_PUSH_ROUNDS rounds,
+# and the stage fails if one is left. Its nets are routed among held ones with
+# the fix stage's route attempts.
+TOP_PUSH_VARIANT = eco_push
+TOP_PUSH_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_PUSH_VARIANT)
+TOP_PUSH_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_PUSH_VARIANT)
+TOP_PUSH_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_PUSH_VARIANT)
+TOP_PUSH_LIMIT ?= 8
+TOP_PUSH_ROUNDS ?= 3
+
+$(STAGE_SETTINGS)/pcu_top_eco_push.txt: settings-force
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_FLAT_INPUT_SHIFT TOP_PUSH_LIMIT TOP_PUSH_ROUNDS)
+
+$(TOP_PUSH_RESULTS)/5_route.odb: $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+		$(call src,flow/pcu_top/hold_push.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(call src,flow/common/held_route.tcl) \
+		$(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_push.txt
+	@test $(TOP_BLOCK_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_BLOCK_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_BLOCK_RESULTS)/6_final.spef,$(TOP_PUSH_RESULTS),$(TOP_PUSH_REPORTS),$(TOP_PUSH_LOGS),$(TOP_ECO_OPENROAD),0,0,\
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) \
+		ECO_PUSH_LIMIT=$(TOP_PUSH_LIMIT) ECO_PUSH_ROUNDS=$(TOP_PUSH_ROUNDS),flow/pcu_top/hold_push.tcl)
+
+$(TOP_PUSH_RESULTS)/6_final.gds: $(TOP_PUSH_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_PUSH_VARIANT) do-finish > $(TOP_WORK)/eco_push_final.log 2>&1
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(TOP_PUSH_VARIANT) do-gds > $(TOP_WORK)/eco_push_gds.log 2>&1
+
+$(TOP_PUSH_RESULTS)/6_final.odb $(TOP_PUSH_RESULTS)/6_final.v $(TOP_PUSH_RESULTS)/6_final.spef: \
+	$(TOP_PUSH_RESULTS)/6_final.gds ;
+
+.PHONY: top-eco-push
+top-eco-push: $(TOP_PUSH_RESULTS)/6_final.gds
+
 # Vt swaps that flat timing asks for. The top's own timing reads the slices
 # through their models; flat timing, with the slices as netlists, still
-# missed on the slice-input repeaters' route of the rebuilt top (flow's
-# extraction): setup at SS by 12.8 ps into slice 0's reset register and hold
+# missed on the slice-input repeaters' route of the top rebuilt from commit
+# 3e5dc62 (flow's extraction): setup at SS by 12.8 ps into slice 0's reset register and hold
 # at FF by up to 8.8 ps on 12 endpoints into slice 5's input registers, both
 # met in the top's view. Here flat timing itself (scripts/flat_timing.tcl with
 # the flow's extraction of both levels) lists the top's own cells on its
 # paths short of TOP_FLAT_SWAP_SETUP_MARGIN at SS and of
 # TOP_FLAT_SWAP_HOLD_MARGIN at FF (flow/pcu_top/flat_swaps.tcl), and a swap
 # round makes those swaps where the top's own timing keeps the other check's
-# margin (flow/pcu_top/flat_swaps_apply.tcl). Swaps move no wire.
+# margin (flow/pcu_top/flat_swaps_apply.tcl). Swaps move no wire. The round
+# reads the hold push's route.
 TOP_FLAT_SWAP_VARIANT = eco_flat_swap
 TOP_FLAT_SWAP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
 TOP_FLAT_SWAP_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
@@ -451,16 +497,16 @@ $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt: settings-force
 
 # The flat sessions, each of which misses by design: what counts is the list
 # that each writes before its verdict
-$(TOP_FLAT_SWAP_LISTS) &: $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESULTS)/6_final.spef \
+$(TOP_FLAT_SWAP_LISTS) &: $(TOP_PUSH_RESULTS)/6_final.v $(TOP_PUSH_RESULTS)/6_final.spef \
 		$(SLICE_FINAL_RESULTS)/6_final.v $(SLICE_FINAL_RESULTS)/6_final.spef $(call src,$(TOP_SDC)) \
 		$(call src,scripts/flat_timing.tcl) $(call src,flow/pcu_top/flat_swaps.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
 	rm -rf $(TOP_FLAT_SWAP_REPORTS)/flat
 	mkdir -p $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics \
 		$(TOP_FLAT_SWAP_REPORTS)/flat/slice/layout $(TOP_FLAT_SWAP_REPORTS)/flat/slice/parasitics
-	ln -s $(abspath $(TOP_BLOCK_RESULTS)/6_final.v) $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout/final.v
+	ln -s $(abspath $(TOP_PUSH_RESULTS)/6_final.v) $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout/final.v
 	ln -s $(abspath $(SLICE_FINAL_RESULTS)/6_final.v) $(TOP_FLAT_SWAP_REPORTS)/flat/slice/layout/final.v
 	for corner in SS FF; do \
-		ln -s $(abspath $(TOP_BLOCK_RESULTS)/6_final.spef) $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics/$$corner.spef; \
+		ln -s $(abspath $(TOP_PUSH_RESULTS)/6_final.spef) $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics/$$corner.spef; \
 		ln -s $(abspath $(SLICE_FINAL_RESULTS)/6_final.spef) $(TOP_FLAT_SWAP_REPORTS)/flat/slice/parasitics/$$corner.spef; \
 	done
 	for run in $(TOP_FLAT_SWAP_RUNS); do \
@@ -475,12 +521,12 @@ $(TOP_FLAT_SWAP_LISTS) &: $(TOP_BLOCK_RESULTS)/6_final.v $(TOP_BLOCK_RESULTS)/6_
 			|| { echo "the flat session $$run wrote no list of swaps, see $(TOP_FLAT_SWAP_REPORTS)/flat/$$run.log"; exit 1; }; \
 	done
 
-$(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_LISTS) $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
+$(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_PUSH_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_LISTS) $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
 		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_swaps_apply.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
-	@test $(TOP_BLOCK_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_BLOCK_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
+	@test $(TOP_PUSH_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_PUSH_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_FLAT_SWAP_LOGS) $(TOP_FLAT_SWAP_REPORTS)
 	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
-		ECO_SPEF_SLOW=$(TOP_BLOCK_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_BLOCK_RESULTS)/6_final.spef \
+		ECO_SPEF_SLOW=$(TOP_PUSH_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_PUSH_RESULTS)/6_final.spef \
 		ECO_OUT=$(TOP_FLAT_SWAP_RESULTS) ECO_REPORT=$(TOP_FLAT_SWAP_REPORTS)/eco.rpt \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
@@ -557,5 +603,5 @@ signoff-top-close: $(TOP_CLOSE_RESULTS)/6_final.gds
 
 # Every ECO stage holds its thread count as a setting
 $(foreach results,$(TOP_ECO_ROUTE_RESULTS) $(TOP_ECO_RESULTS) $(TOP_FIX_RESULTS) $(TOP_FLAT_RESULTS) $(TOP_TRIM_RESULTS) \
-		$(TOP_BLOCK_RESULTS) $(TOP_FLAT_SWAP_RESULTS) $(TOP_CLOSE_RESULTS),$(results)/5_route.odb $(results)/6_final.gds): \
+		$(TOP_BLOCK_RESULTS) $(TOP_PUSH_RESULTS) $(TOP_FLAT_SWAP_RESULTS) $(TOP_CLOSE_RESULTS),$(results)/5_route.odb $(results)/6_final.gds): \
 	$(call threads,TOP_ECO_THREADS)

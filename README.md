@@ -344,7 +344,7 @@ no count on the command line to rebuild them.
 | `make top-eco-route` | the top's routing ECO: the capture bus's repeater chains, upsized drivers, repair with new cells, and a route of every signal net from a new global route |
 | `make top-eco-final` | the top's ECO of Vt swaps after its routing ECO (clock taps, slew, setup, hold), to GDS |
 | `make top-eco-fix`, `make top-eco-fix-final` | the top's fix stage after the swap ECO: repeaters and hold cells where no swap mends, their nets routed among held ones with a fresh-session routing check after each attempt, to GDS |
-| `make top-eco-flat`, `make top-eco-block`, `make top-eco-flat-swap` | the three stages after the fix stage (`runs/top_rebuild.rst`): Vt swaps with the core inputs' budgets as flat timing counts them; repeaters at slice inputs with slow edges; and Vt swaps that flat timing itself lists, on paths short at SS and FF (the last is the variant that signs off) |
+| `make top-eco-flat`, `make top-eco-block`, `make top-eco-push`, `make top-eco-flat-swap` | the four stages after the fix stage (`runs/top_rebuild.rst`, `runs/sequencer_enable.rst`): Vt swaps with the core inputs' budgets as flat timing counts them; repeaters at slice inputs with slow edges; hold buffers taken off the input stems of paths short in that view, with hold cells at the endpoints that need them instead; and Vt swaps that flat timing itself lists, on paths short at SS and FF (the last is the variant that signs off) |
 | `make top-eco-trim` | a variant outside the build: hold buffers off the paths that the flat swap round left short. It ran between the flat swap round and the slice-input repeaters on release 1.3's top (`v1.3`); on the top laid out from 85a168a no hold buffer passes its removal test and the stage stops with an error (`runs/sequencer_enable.rst`) |
 | `make top-eco-close` | a closing stage on the fix stage with the kit ECO's closing settings, as a variant that neither the hand-off nor the kit ECO takes (run on the kept top of release 1.1, its nets did not route clean in ten attempts, `runs/flat_timing.rst`) |
 | `make slice-kit-eco`, `make signoff-slice-eco` | the slice's ECO on the updated kit, and its sign-off (`signoff/pcu_slice_eco.toml`) |
