@@ -317,7 +317,10 @@ ECO and fix stage had mended its other hold misses)::
    hold cells added 70
    nets routed 114
 
-The figures after are from placement estimates of the changed nets; most
+Its first route of the 114 nets among held ones (8 passes) left 7
+violations and exited for a further attempt, as the fix stage's attempts
+do; the scratch run went no further. The figures after are from placement
+estimates of the changed nets; most
 of the 70 hold cells mend misses that the swap ECO and fix stage mend in
 the chain. The endpoints that took two cells (``u_sequencer/state[2]``,
 the credit counter's ``holdoff[*]``, ``u_sequencer/held_valid``,
