@@ -68,6 +68,12 @@ TOP_KIT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP_KIT_ECO_WORK)/settings.txt: settings-force
 	$(call settings,$@,'$(filter-out NUM_CORES=%,$(TOP_KIT_ECO_ORFS))')
 
+# The slice's kit-update views, where they are missing (a build from an empty
+# folder), are written by their own rule in eco/eco.mk; where they stand,
+# they are taken as they are
+$(TOP_KIT_ECO_SLICE_LIBS) &:
+	$(MAKE) --no-print-directory slice-kit-eco-views
+
 $(TOP_KIT_ECO_OBJECTS)/vars.tcl: $$(call src,$$(TOP_CONFIG)) $$(TOP_KIT_ECO_PLATFORM) $$(TOP_KIT_ECO_SLICE_LIBS) $(TOP_KIT_ECO_WORK)/settings.txt
 	$(TOP_KIT_ECO_ORFS) vars
 
