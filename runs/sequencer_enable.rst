@@ -330,3 +330,58 @@ The make files now run it as a stage of its own, ``eco_push``
 (``make top-eco-push``), between the slice-input repeaters and the flat
 timing's swap round, which reads its route; its nets are routed among held
 ones with the fix stage's route attempts and checks.
+
+The chain through the hold push
+-------------------------------
+
+``make top-eco-flat-swap`` ran the chain at eight threads from 20:59 UTC;
+the swap ECO, fix stage and flat swap round gave the figures of the runs
+above (fix stage: the same 22, 9, 9, 1 and 0 markers in five attempts;
+flat swap round: 7 swaps, -34.1 ps in its view). The run was stopped once
+``eco_block`` had written its GDS, and ``make top-eco-flat-swap`` was
+started again on commit 48baf0a, which builds ``eco_push`` from it.
+
+- ``eco_block`` (00:34 UTC): no slice input over 250 ps of slew with under
+  60 ps of setup, so no repeater there; one slew repeater (``net7577``), two
+  nets routed, one attempt, no marker on a routed net. Setup +16.9 ps,
+  hold +2.6 ps in the flow view.
+- ``eco_push`` (8 minutes to its route, 00:42 UTC), in the view with the
+  core inputs' budgets 51 ps tighter::
+
+                                          before  stems out      after
+     setup worst slack at slow (ps)        -34.1        2.5        1.6
+     setup total negative slack           -541.9        0.0        0.0
+     hold worst slack at fast (ps)           2.6      -19.6        3.4
+     hold total negative slack               0.0     -121.7        0.0
+     hold buffers removed 5: u_gather/hold10439 hold10462 u_gather/hold10459
+       hold10464 u_gather/hold10507
+     hold cells added 23
+     nets routed 42
+     route attempts: 3
+
+  The fresh-session checks found 3 markers on routed nets after the
+  second attempt and none after the third.
+- ``eco_flat_swap``: flat timing with the flow's extraction of both
+  levels on ``eco_push``'s route met setup at SS in ``func`` (no path
+  short of 3 ps) and missed hold at FF by 3.7 ps in ``func`` and ``shift``
+  on 30 and 31 paths, from ``bf_valid`` through ``input150``,
+  ``u_flow_control/_064_``, ``hold10466`` and ``u_sequencer/_0703_``, whose
+  stem had lost two hold buffers. The swap round made 65 swaps to RVT for
+  hold and undid 5; none for setup. Its report, in the top's own view::
+
+                                          before      after
+     setup worst slack at slow (ps)         52.2        9.3
+     hold worst slack at fast (ps)           3.6        6.5
+     cells swapped 65, nothing added, removed or routed again
+
+  The restarted ``make top-eco-flat-swap`` took 2,108 s, to the GDS at
+  01:09 UTC.
+
+Whether flat timing passes after the hold swaps is decided by
+``make flat-timing`` with sign-off's extraction, below.
+
+``make top-kit-eco`` first stopped at once with no rule for the slice's
+kit-update views, which no target of the rebuild from empty had written
+(the views of the earlier build folders had stood since their own runs).
+Commit 293afe3 has ``make top-kit-eco`` write them where they are missing;
+the kit-update ECO then started at 01:16 UTC.
