@@ -385,3 +385,21 @@ kit-update views, which no target of the rebuild from empty had written
 (the views of the earlier build folders had stood since their own runs).
 Commit 293afe3 has ``make top-kit-eco`` write them where they are missing;
 the kit-update ECO then started at 01:16 UTC.
+
+Sign-off of the new top at freeze
+---------------------------------
+
+``make signoff-top`` on ``eco_flat_swap`` (commit 293afe3, eight threads,
+01:10 to 02:31 UTC, 4,862 s, beside the kit-update ECO at six threads):
+SIGNOFF FAIL, 29 checks passed, ``record`` failed alone::
+
+   fail setup_slack_ns: 0.007776, recorded as 0.057319 (within 0.02)
+
+Every other check passed, ``drc`` (4,853 s), ``lvs``, ``routing``, ``ir``,
+``gatesim``, ``mutants`` and ``slack`` among them. Its figures: setup
++7.8 ps, hold +6.5 ps, 482.94 mW (an estimate: the SRAMs have typical
+models only), cell area 1,433 um2, wire length 391,350 um, 7,560 timed
+endpoints. The recorded figures in ``runs/signoff.csv`` are those of
+release 1.3's top (commit 3e5dc62); the new layout needs a run with
+``--record`` (``make signoff-top SIGNOFF_RECORD=--record``), which has not
+been made.

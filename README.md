@@ -45,23 +45,29 @@ build from this commit:
   then replaced again and the slice rebuilt from empty once more at commit
   8ece735: its kit-update ECO in 1,164 s, and both sign-offs SIGNOFF PASS
   (29 and 31 checks) with the same figures.
-- The top is being laid out again from commit 85a168a by the make files,
-  from synthesis through its ECO stages and then the kit-update ECO. Its
-  flow has routed with no violation, and four of its ECO stages have run
-  (routing ECO, swap ECO, fix stage, flat swap round; flow view in func
-  after the fix stage: setup +14.2 ps at SS, hold +2.5 ps at FF; the flat
-  swap round's own view, with the core inputs' budgets 51 ps tighter, ends
-  at -34.1 ps). Those runs' build folder was lost with the machine; the
-  rebuild from empty at 8ece735 gave the same global-routing figures and
-  the same violation counts in detailed routing, which again ended with 0
-  violations; its ECO stages had not started when this was written. The hold trim (`eco_trim`) does not
-  apply to the new layout (no hold buffer passes its removal test), so it
-  is now a variant outside the build and the slice-input repeaters
-  (`eco_block`) take the flat swap round's route. `eco_block` and
-  `eco_flat_swap`, the kit-update ECO, both sign-offs of the top and flat
-  timing have not run on this layout (`runs/sequencer_enable.rst`). Until
-  that top signs off in both states and passes flat timing, no release
-  carries the mend.
+- The top is laid out again from commit 85a168a by the make files, from
+  synthesis through its ECO stages, in a build folder rebuilt from empty at
+  8ece735 (`runs/sequencer_enable.rst`). The flow routes with no
+  violation; the routing ECO, swap ECO, fix stage and flat swap round give
+  the figures of the earlier runs (flat swap round's view, with the core
+  inputs' budgets 51 ps tighter: -34.1 ps). The hold trim (`eco_trim`) does
+  not apply to this layout and is a variant outside the build. The paths
+  short in that view ran through hold buffers in series on the `bf_valid`
+  and `env_ready` stems, so a new stage, `eco_push`, takes 5 of them off
+  and puts 23 hold cells at the endpoints that need the delay (that view:
+  -34.1 to +1.6 ps, hold +3.4 ps). Flat timing with the flow's extraction
+  then met setup at SS and missed hold at FF by 3.7 ps on the `bf_valid`
+  paths, which the flat timing's swap round mended with 65 swaps to RVT
+  (top's own view: setup +9.3 ps, hold +6.5 ps). `make signoff-top` on that top (commit
+  293afe3, 4,862 s, 02:31 UTC on 31 December) passed every check but
+  `record` (SIGNOFF FAIL, 29 passed): its setup slack, +7.8 ps, lies more
+  than 2% of the period from the +57.3 ps recorded for release 1.3's top,
+  and `runs/signoff.csv` is not yet renewed for this layout (hold +6.5 ps,
+  482.94 mW, an estimate on the SRAMs' typical-only models; DRC, LVS,
+  routing and IR drop passed).
+  The kit-update ECO of this top was started and had not finished when
+  this was written; until the top signs off in both states and passes
+  flat timing in both, no release carries the mend.
 - `make signoff` now also runs the four-state reset, the scan shift through
   all 68 chains and the targets on the routed databases of both levels in
   both states, each with a failing case built from the same databases
