@@ -403,3 +403,26 @@ endpoints. The recorded figures in ``runs/signoff.csv`` are those of
 release 1.3's top (commit 3e5dc62); the new layout needs a run with
 ``--record`` (``make signoff-top SIGNOFF_RECORD=--record``), which has not
 been made.
+
+Flat timing at freeze
+---------------------
+
+``make flat-timing`` on that sign-off run's netlists and extraction
+(``build/signoff/top`` and ``build/signoff/slice``, 4 threads, after
+02:31 UTC): FF in ``func`` and SS in ``shift`` met; SS in ``func`` failed::
+
+   FLAT-TIMING FAIL SS func: setup WNS -13.4 ps, hold WNS 29.5 ps
+
+19 endpoints, total -99.9 ps. The worst paths are those that the hold
+push had mended, now slower by the flat swap round's hold swaps to RVT on
+their stems: ``bf_valid`` through ``input150`` and ``hold10466``
+(``BUFx3_ASAP7_75t_R``) to ``u_flow_control/credits[2]`` (-13.4 ps) and
+``u_fanout_north/row_set[0]`` (-8.1 ps); ``env_ready`` through
+``input287`` and ``u_gather/hold10460`` (both ``BUFx2_ASAP7_75t_R``) to
+``env_data[62]``, ``[41]`` and ``[59]`` (-9.4 to -8.6 ps), the first behind
+its own hold cell from the push. The swap round keeps setup margin in the
+top's own view, where these paths had 52 ps to spare, not in the view that
+counts the inputs' budgets as flat timing does. The FF ``shift`` session
+had not ended when this was written. Flat timing of the frozen top is
+therefore not met on this layout; the kit-update ECO, its sign-off and
+flat timing after it have not run to their end.

@@ -64,7 +64,10 @@ build from this commit:
   than 2% of the period from the +57.3 ps recorded for release 1.3's top,
   and `runs/signoff.csv` is not yet renewed for this layout (hold +6.5 ps,
   482.94 mW, an estimate on the SRAMs' typical-only models; DRC, LVS,
-  routing and IR drop passed).
+  routing and IR drop passed). Flat timing with sign-off's extraction then
+  missed setup at SS in `func` by 13.4 ps on 19 endpoints, the `bf_valid`
+  and `env_ready` paths again, slowed by the swap round's hold swaps to RVT
+  on their stems, which that round judges in the top's own view only.
   The kit-update ECO of this top was started and had not finished when
   this was written; until the top signs off in both states and passes
   flat timing in both, no release carries the mend.
