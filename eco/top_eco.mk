@@ -74,6 +74,10 @@ $(TOP_KIT_ECO_WORK)/settings.txt: settings-force
 $(TOP_KIT_ECO_SLICE_LIBS) &:
 	$(MAKE) --no-print-directory slice-kit-eco-views
 
+# So is the updated platform
+$(TOP_KIT_ECO_PLATFORM):
+	$(MAKE) --no-print-directory $(KIT_UPDATE_PLATFORM_DIR)/kit_update.txt
+
 $(TOP_KIT_ECO_OBJECTS)/vars.tcl: $$(call src,$$(TOP_CONFIG)) $$(TOP_KIT_ECO_PLATFORM) $$(TOP_KIT_ECO_SLICE_LIBS) $(TOP_KIT_ECO_WORK)/settings.txt
 	$(TOP_KIT_ECO_ORFS) vars
 
@@ -341,6 +345,10 @@ top-kit-eco-final: $(TOP_KIT_FINAL_RESULTS)/6_final.gds
 # attempt would repeat it exactly, so then every net within 0.3 um of them
 # goes to the next attempt too (a run that sent every net within 1 um of each
 # marker from the first check on grew from 11 markers to 82 on 474 nets).
+# The stage judges the core inputs' budgets as flat timing counts them
+# (flow/pcu_top/flat_inputs.tcl, with the shifts of kit_eco_flat below), so
+# that its hold cells keep their setup guard, and its repeaters mend setup,
+# in the view that flat timing holds the layout to.
 TOP_KIT_CLOSE_VARIANT = kit_eco_close
 TOP_KIT_CLOSE_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)
 TOP_KIT_CLOSE_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_CLOSE_VARIANT)
@@ -363,13 +371,14 @@ $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_ROUTE_SAMPLE = 1
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: private TOP_FIX_CHECK_NEAR = 0.3
 $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt: settings-force
-	$(call stage_settings,$@,$(TOP_FIX_SETTINGS))
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_KIT_FLAT_INPUT_SHIFT TOP_KIT_FLAT_INPUT_HOLD_SHIFT)
 
 $(TOP_KIT_CLOSE_RESULTS)/5_route.odb: $(TOP_KIT_FINAL_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
 		$(call src,flow/pcu_top/eco_fix.tcl) $(call src,flow/common/held_route.tcl) $(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) \
-		$(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt
+		$(call src,$(TOP_FLAT_INPUT_FILES)) $(STAGE_SETTINGS)/pcu_top_kit_eco_close.txt
 	@test $(TOP_KIT_FINAL_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_FINAL_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
-	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,$(TOP_KIT_CLOSE_RESULTS),$(TOP_KIT_CLOSE_REPORTS),$(TOP_KIT_CLOSE_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0)
+	$(call eco_fix_stage,$(TOP_KIT_ECO_OBJECTS)/vars.tcl,$<,$(TOP_KIT_FINAL_RESULTS)/6_final.spef,$(TOP_KIT_CLOSE_RESULTS),$(TOP_KIT_CLOSE_REPORTS),$(TOP_KIT_CLOSE_LOGS),$(TOP_KIT_ECO_OPENROAD),0,0,\
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_KIT_FLAT_INPUT_SHIFT) ECO_INPUT_HOLD_SHIFT=$(TOP_KIT_FLAT_INPUT_HOLD_SHIFT))
 
 $(TOP_KIT_CLOSE_RESULTS)/6_final.gds: $(TOP_KIT_CLOSE_RESULTS)/5_route.odb $$(TOP_KIT_ECO_SLICE_GDS)
 	$(TOP_KIT_ECO_ORFS) FLOW_VARIANT=$(TOP_KIT_CLOSE_VARIANT) do-finish > $(TOP_KIT_CLOSE_LOGS)/6_finish.log 2>&1
@@ -392,18 +401,22 @@ top-kit-eco-close: $(TOP_KIT_CLOSE_RESULTS)/6_final.gds
 # 47.3 ps later at SS. Here the Vt swaps of eco_swap.tcl run with the
 # functional core inputs' budgets TOP_KIT_FLAT_INPUT_SHIFT ps tighter
 # (flow/pcu_top/flat_inputs.tcl), in that session alone. Swaps move no wire.
+# Their minimum budgets lie TOP_KIT_FLAT_INPUT_HOLD_SHIFT ps before the
+# reference, as at freeze (flow/pcu_top/eco.mk): the kit-update ECO keeps the
+# clock tree, so the references stand as they did.
 TOP_KIT_FLAT_VARIANT = kit_eco_flat
 TOP_KIT_FLAT_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_LOGS = $(TOP_KIT_ECO_WORK)/logs/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_INPUT_SHIFT ?= 48
+TOP_KIT_FLAT_INPUT_HOLD_SHIFT ?= $(TOP_FLAT_INPUT_HOLD_SHIFT)
 
 $(STAGE_SETTINGS)/pcu_top_kit_eco_flat.txt: settings-force
 	$(call stage_settings,$@,TOP_KIT_ECO_SETUP_MARGIN TOP_KIT_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS \
-		TOP_KIT_FLAT_INPUT_SHIFT)
+		TOP_KIT_FLAT_INPUT_SHIFT TOP_KIT_FLAT_INPUT_HOLD_SHIFT)
 
 $(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_KIT_ECO_OBJECTS)/vars.tcl $$(call src,$$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(STAGE_SETTINGS)/pcu_top_kit_eco_flat.txt
+		$(call src,flow/common/eco_swap.tcl) $(call src,$(TOP_FLAT_INPUT_FILES)) $(STAGE_SETTINGS)/pcu_top_kit_eco_flat.txt
 	@test $(TOP_KIT_CLOSE_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_KIT_CLOSE_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_KIT_FLAT_LOGS) $(TOP_KIT_FLAT_REPORTS)
 	ECO_VARS=$(TOP_KIT_ECO_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -412,6 +425,7 @@ $(TOP_KIT_FLAT_RESULTS)/5_route.odb: $(TOP_KIT_CLOSE_RESULTS)/6_final.odb $(TOP_
 		ECO_SETUP_MARGIN=$(TOP_KIT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_KIT_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_KIT_FLAT_INPUT_SHIFT) \
+		ECO_INPUT_HOLD_SHIFT=$(TOP_KIT_FLAT_INPUT_HOLD_SHIFT) \
 		$(TOP_KIT_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_KIT_FLAT_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_KIT_FLAT_LOGS)/5_eco.log; exit 1; }
 	cat $(TOP_KIT_FLAT_REPORTS)/eco.rpt

@@ -248,6 +248,14 @@ foreach clock [all_clocks] {
 }
 set_operating_conditions -analysis_type on_chip_variation
 
+# The register from which the port budgets count, with its arrival, for the
+# record: the top's own ECO sessions log theirs (flow/pcu_top/flat_inputs.tcl)
+source [file join [file dirname [info script]] .. flow common clock_reference.tcl]
+if {[catch {clock_reference_note clk} note]} {
+  fail "cannot name the clock reference of clk: $note"
+}
+puts $note
+
 # The top's constraints know no SRAM. The macros have a typical view only, so
 # they get twice the cells' derate, as in the slice's own constraints.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]

@@ -55,9 +55,12 @@ proc masters {} {
 set before [figures]
 set original [masters]
 
-# The level's own swaps, such as the slice's clock trim
+# The level's own edits, such as the slice's clock trim, one file after
+# another in the order given
 if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
-  source $::env(ECO_EDITS_TCL)
+  foreach edits $::env(ECO_EDITS_TCL) {
+    source $edits
+  }
 }
 
 # Setup, by SLVT twins on the worst path at the slow corner, one path at a

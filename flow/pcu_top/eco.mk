@@ -306,18 +306,29 @@ $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6
 # timing meets by 9.1 ps. The Vt swaps of eco_swap.tcl here judge the
 # functional core inputs' budgets TOP_FLAT_INPUT_SHIFT ps tighter
 # (flow/pcu_top/flat_inputs.tcl), in that session alone; swaps move no wire.
+# At FF the flat reference lies earlier instead: on the hold push's route of
+# the top laid out from commit 85a168a, flat timing with the flow's extraction
+# missed hold at FF by 3.7 ps on bf_valid paths that the top's own timing met
+# with at least 3.6 ps, so flat timing counted them at least 7.3 ps worse. The
+# same sessions therefore count the minimum budgets TOP_FLAT_INPUT_HOLD_SHIFT
+# ps before the reference, and so do the hold push and the flat timing's swap
+# round below. Each session logs its reference pin and arrivals (FLW-952), and
+# flat timing logs its own, so that both shifts can be read off a run.
 TOP_FLAT_VARIANT = eco_flat
 TOP_FLAT_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_VARIANT)
 TOP_FLAT_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_VARIANT)
 TOP_FLAT_LOGS = $(TOP_WORK)/logs/asap7/pcu_top/$(TOP_FLAT_VARIANT)
 TOP_FLAT_INPUT_SHIFT ?= 51
+TOP_FLAT_INPUT_HOLD_SHIFT ?= 10
+# The files that a session with the flat view sources
+TOP_FLAT_INPUT_FILES = flow/pcu_top/flat_inputs.tcl flow/common/clock_reference.tcl
 
 $(STAGE_SETTINGS)/pcu_top_eco_flat.txt: settings-force
 	$(call stage_settings,$@,TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS \
-		TOP_FLAT_INPUT_SHIFT)
+		TOP_FLAT_INPUT_SHIFT TOP_FLAT_INPUT_HOLD_SHIFT)
 
 $(TOP_FLAT_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat.txt
+		$(call src,flow/common/eco_swap.tcl) $(call src,$(TOP_FLAT_INPUT_FILES)) $(STAGE_SETTINGS)/pcu_top_eco_flat.txt
 	@test $(TOP_FIX_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FIX_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_FLAT_LOGS) $(TOP_FLAT_REPORTS)
 	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -326,6 +337,7 @@ $(TOP_FLAT_RESULTS)/5_route.odb: $(TOP_FIX_RESULTS)/6_final.odb $(TOP_OBJECTS)/v
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
 		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) \
+		ECO_INPUT_HOLD_SHIFT=$(TOP_FLAT_INPUT_HOLD_SHIFT) \
 		$(TOP_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_FLAT_LOGS)/5_eco.log; exit 1; }
 	cat $(TOP_FLAT_REPORTS)/eco.rpt
@@ -352,7 +364,8 @@ top-eco-flat: $(TOP_FLAT_RESULTS)/6_final.gds
 # commit 85a168a no hold buffer passes that test, so the stage stops with an
 # error (runs/sequencer_enable.rst), and the slice-input repeaters below take
 # the flat swap round's route instead. Neither the hand-off views nor the
-# kit-update ECO take this variant.
+# kit-update ECO take this variant. It keeps the minimum input budgets at the
+# reference, as it ran (no hold shift).
 TOP_TRIM_VARIANT = eco_trim
 TOP_TRIM_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_TRIM_VARIANT)
 TOP_TRIM_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_TRIM_VARIANT)
@@ -366,11 +379,11 @@ $(STAGE_SETTINGS)/pcu_top_eco_trim.txt: settings-force
 		TOP_FIX_ATTEMPTS TOP_ECO_MEND_ITERATIONS)
 
 $(TOP_TRIM_RESULTS)/5_route.odb: $(TOP_FLAT_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/pcu_top/hold_trim.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(call src,flow/common/held_route.tcl) \
+		$(call src,flow/pcu_top/hold_trim.tcl) $(call src,$(TOP_FLAT_INPUT_FILES)) $(call src,flow/common/held_route.tcl) \
 		$(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_trim.txt
 	@test $(TOP_FLAT_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_FLAT_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_FLAT_RESULTS)/6_final.spef,$(TOP_TRIM_RESULTS),$(TOP_TRIM_REPORTS),$(TOP_TRIM_LOGS),$(TOP_ECO_OPENROAD),0,0,\
-		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) ECO_TRIM_LIMIT=$(TOP_TRIM_LIMIT) \
+		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) ECO_INPUT_HOLD_SHIFT=0 ECO_TRIM_LIMIT=$(TOP_TRIM_LIMIT) \
 		ECO_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN),flow/pcu_top/hold_trim.tcl)
 
 $(TOP_TRIM_RESULTS)/6_final.gds: $(TOP_TRIM_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
@@ -449,14 +462,15 @@ TOP_PUSH_LIMIT ?= 8
 TOP_PUSH_ROUNDS ?= 3
 
 $(STAGE_SETTINGS)/pcu_top_eco_push.txt: settings-force
-	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_FLAT_INPUT_SHIFT TOP_PUSH_LIMIT TOP_PUSH_ROUNDS)
+	$(call stage_settings,$@,$(TOP_FIX_SETTINGS) TOP_FLAT_INPUT_SHIFT TOP_FLAT_INPUT_HOLD_SHIFT TOP_PUSH_LIMIT TOP_PUSH_ROUNDS)
 
 $(TOP_PUSH_RESULTS)/5_route.odb: $(TOP_BLOCK_RESULTS)/6_final.odb $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/pcu_top/hold_push.tcl) $(call src,flow/pcu_top/flat_inputs.tcl) $(call src,flow/common/held_route.tcl) \
+		$(call src,flow/pcu_top/hold_push.tcl) $(call src,$(TOP_FLAT_INPUT_FILES)) $(call src,flow/common/held_route.tcl) \
 		$(call src,flow/common/held_route_mend.tcl) $(call src,flow/common/route_check.tcl) $(STAGE_SETTINGS)/pcu_top_eco_push.txt
 	@test $(TOP_BLOCK_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_BLOCK_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	$(call eco_fix_stage,$(TOP_OBJECTS)/vars.tcl,$<,$(TOP_BLOCK_RESULTS)/6_final.spef,$(TOP_PUSH_RESULTS),$(TOP_PUSH_REPORTS),$(TOP_PUSH_LOGS),$(TOP_ECO_OPENROAD),0,0,\
 		ECO_EDITS_TCL=flow/pcu_top/flat_inputs.tcl ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) \
+		ECO_INPUT_HOLD_SHIFT=$(TOP_FLAT_INPUT_HOLD_SHIFT) \
 		ECO_PUSH_LIMIT=$(TOP_PUSH_LIMIT) ECO_PUSH_ROUNDS=$(TOP_PUSH_ROUNDS),flow/pcu_top/hold_push.tcl)
 
 $(TOP_PUSH_RESULTS)/6_final.gds: $(TOP_PUSH_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
@@ -478,9 +492,14 @@ top-eco-push: $(TOP_PUSH_RESULTS)/6_final.gds
 # the flow's extraction of both levels) lists the top's own cells on its
 # paths short of TOP_FLAT_SWAP_SETUP_MARGIN at SS and of
 # TOP_FLAT_SWAP_HOLD_MARGIN at FF (flow/pcu_top/flat_swaps.tcl), and a swap
-# round makes those swaps where the top's own timing keeps the other check's
-# margin (flow/pcu_top/flat_swaps_apply.tcl). Swaps move no wire. The round
-# reads the hold push's route.
+# round makes those swaps where the other check keeps its margin
+# (flow/pcu_top/flat_swaps_apply.tcl), judged with the core inputs' budgets
+# as flat timing counts them (flow/pcu_top/flat_inputs.tcl). On the hold
+# push's route of the top laid out from commit 85a168a the round judged setup
+# in the top's own view instead, where the bf_valid and env_ready stems had
+# 52 ps to spare: its 65 hold swaps to RVT there left flat timing with
+# sign-off's extraction 13.4 ps short of setup at SS. Swaps move no wire. The
+# round reads the hold push's route.
 TOP_FLAT_SWAP_VARIANT = eco_flat_swap
 TOP_FLAT_SWAP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
 TOP_FLAT_SWAP_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_SWAP_VARIANT)
@@ -493,13 +512,15 @@ TOP_FLAT_SWAP_LISTS = $(foreach run,$(TOP_FLAT_SWAP_RUNS),$(TOP_FLAT_SWAP_REPORT
 
 $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt: settings-force
 	$(call stage_settings,$@,TOP_FLAT_SWAP_SETUP_MARGIN TOP_FLAT_SWAP_HOLD_MARGIN TOP_FLAT_SWAP_RUNS \
-		TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS)
+		TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_STEPS TOP_ECO_SETUP_PATHS \
+		TOP_FLAT_INPUT_SHIFT TOP_FLAT_INPUT_HOLD_SHIFT)
 
 # The flat sessions, each of which misses by design: what counts is the list
 # that each writes before its verdict
 $(TOP_FLAT_SWAP_LISTS) &: $(TOP_PUSH_RESULTS)/6_final.v $(TOP_PUSH_RESULTS)/6_final.spef \
 		$(SLICE_FINAL_RESULTS)/6_final.v $(SLICE_FINAL_RESULTS)/6_final.spef $(call src,$(TOP_SDC)) \
-		$(call src,scripts/flat_timing.tcl) $(call src,flow/pcu_top/flat_swaps.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
+		$(call src,scripts/flat_timing.tcl) $(call src,flow/common/clock_reference.tcl) $(call src,flow/pcu_top/flat_swaps.tcl) \
+		$(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
 	rm -rf $(TOP_FLAT_SWAP_REPORTS)/flat
 	mkdir -p $(TOP_FLAT_SWAP_REPORTS)/flat/top/layout $(TOP_FLAT_SWAP_REPORTS)/flat/top/parasitics \
 		$(TOP_FLAT_SWAP_REPORTS)/flat/slice/layout $(TOP_FLAT_SWAP_REPORTS)/flat/slice/parasitics
@@ -522,7 +543,8 @@ $(TOP_FLAT_SWAP_LISTS) &: $(TOP_PUSH_RESULTS)/6_final.v $(TOP_PUSH_RESULTS)/6_fi
 	done
 
 $(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_PUSH_RESULTS)/6_final.odb $(TOP_FLAT_SWAP_LISTS) $(TOP_OBJECTS)/vars.tcl $(call src,$(TOP_SDC)) \
-		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_swaps_apply.tcl) $(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
+		$(call src,flow/common/eco_swap.tcl) $(call src,flow/pcu_top/flat_swaps_apply.tcl) $(call src,$(TOP_FLAT_INPUT_FILES)) \
+		$(STAGE_SETTINGS)/pcu_top_eco_flat_swap.txt
 	@test $(TOP_PUSH_RESULTS)/6_final.spef -nt $< || { echo "$(TOP_PUSH_RESULTS)/6_final.spef is missing or older than $<"; exit 1; }
 	mkdir -p $(TOP_FLAT_SWAP_LOGS) $(TOP_FLAT_SWAP_REPORTS)
 	ECO_VARS=$(TOP_OBJECTS)/vars.tcl ECO_DB=$< ECO_SDC=$(TOP_SDC) ECO_MODE=func \
@@ -530,10 +552,11 @@ $(TOP_FLAT_SWAP_RESULTS)/5_route.odb: $(TOP_PUSH_RESULTS)/6_final.odb $(TOP_FLAT
 		ECO_OUT=$(TOP_FLAT_SWAP_RESULTS) ECO_REPORT=$(TOP_FLAT_SWAP_REPORTS)/eco.rpt \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_HOLD_STEPS=$(TOP_ECO_HOLD_STEPS) ECO_SETUP_PATHS=$(TOP_ECO_SETUP_PATHS) \
-		ECO_EDITS_TCL=flow/pcu_top/flat_swaps_apply.tcl ECO_FLAT_SWAPS="$(TOP_FLAT_SWAP_LISTS)" \
+		ECO_EDITS_TCL="flow/pcu_top/flat_inputs.tcl flow/pcu_top/flat_swaps_apply.tcl" ECO_FLAT_SWAPS="$(TOP_FLAT_SWAP_LISTS)" \
+		ECO_INPUT_SHIFT=$(TOP_FLAT_INPUT_SHIFT) ECO_INPUT_HOLD_SHIFT=$(TOP_FLAT_INPUT_HOLD_SHIFT) \
 		$(TOP_ECO_OPENROAD) flow/common/eco_swap.tcl > $(TOP_FLAT_SWAP_LOGS)/5_eco.log 2>&1 \
 		|| { tail -n 20 $(TOP_FLAT_SWAP_LOGS)/5_eco.log; exit 1; }
-	grep "FLW-094[4-6]" $(TOP_FLAT_SWAP_LOGS)/5_eco.log
+	grep "FLW-094[4-6]\|FLW-0952" $(TOP_FLAT_SWAP_LOGS)/5_eco.log
 	cat $(TOP_FLAT_SWAP_REPORTS)/eco.rpt
 
 $(TOP_FLAT_SWAP_RESULTS)/6_final.gds: $(TOP_FLAT_SWAP_RESULTS)/5_route.odb $(TOP_SLICE_GDS)

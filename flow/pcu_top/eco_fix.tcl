@@ -54,6 +54,14 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# Where a stage names them, files that change this session's view after the
+# constraints, such as the core inputs' budgets as flat timing counts them
+# (flow/pcu_top/flat_inputs.tcl), one after another
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  foreach edits $::env(ECO_EDITS_TCL) {
+    source $edits
+  }
+}
 
 # Hold is judged at the corners in ECO_HOLD_CORNERS, FF alone unless a level
 # asks for SS as well, where the larger clock skews can make hold worse

@@ -1,15 +1,22 @@
 # The Vt swaps that flat timing asked for (flow/pcu_top/flat_swaps.tcl), on
 # the top's database
 #
-# Sourced by flow/common/eco_swap.tcl after the constraints (ECO_EDITS_TCL).
-# ECO_FLAT_SWAPS names the lists of the flat sessions. A swap for setup is
-# kept where hold through the cell at FF in the top's own timing keeps
-# ECO_HOLD_MARGIN, a swap for hold where setup through it at SS keeps
-# ECO_SETUP_MARGIN; a cell named by both lists is left as it is. Swaps move
+# Sourced by flow/common/eco_swap.tcl after the constraints and after
+# flow/pcu_top/flat_inputs.tcl (ECO_EDITS_TCL), so that the top's timing here
+# counts the core inputs' budgets as flat timing does. ECO_FLAT_SWAPS names
+# the lists of the flat sessions. A swap for setup is kept where hold through
+# the cell at FF keeps ECO_HOLD_MARGIN, a swap for hold where setup through
+# it at SS keeps ECO_SETUP_MARGIN; a cell named by both lists is left as it
+# is. Judged in the top's own budgets instead, hold swaps on an input's stem
+# spent the setup margin that flat timing's later reference takes. Swaps move
 # no wire.
 
 if {![info exists ::env(ECO_FLAT_SWAPS)] || $::env(ECO_FLAT_SWAPS) eq ""} {
   puts "ERROR: ECO_FLAT_SWAPS names no list of flat timing's swaps"
+  exit 1
+}
+if {![info exists ::flat_inputs_applied]} {
+  puts "ERROR: flat_swaps_apply.tcl needs flow/pcu_top/flat_inputs.tcl sourced first"
   exit 1
 }
 set flat_swaps [dict create]

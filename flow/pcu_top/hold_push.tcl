@@ -10,9 +10,10 @@
 # to the port (release_slots, env_valid, env_pair[0] and the like).
 #
 # Here, with the functional core inputs' budgets ECO_INPUT_SHIFT ps tighter
-# (ECO_EDITS_TCL), the hold buffers on the worst setup path at SS are taken
-# out, one at a time, while that path is short of ECO_SETUP_MARGIN, at most
-# ECO_PUSH_LIMIT of them. Then every endpoint short of ECO_HOLD_MARGIN at FF
+# and their minimum ECO_INPUT_HOLD_SHIFT ps earlier, as flat timing counts
+# them at SS and FF (ECO_EDITS_TCL), the hold buffers on the worst setup path
+# at SS are taken out, one at a time, while that path is short of
+# ECO_SETUP_MARGIN, at most ECO_PUSH_LIMIT of them. Then every endpoint short of ECO_HOLD_MARGIN at FF
 # gets a hold cell (ECO_HOLD_CELL) at its own pin where setup to it at SS
 # keeps ECO_SETUP_GUARD ps, in up to ECO_PUSH_ROUNDS rounds, so that a branch
 # that needs two cells gets them. An endpoint short of hold where setup cannot
@@ -239,7 +240,8 @@ foreach name [dict keys $routed] {
 set after [figures]
 
 set channel [open $::env(ECO_REPORT) w]
-puts $channel "func with the core inputs' budgets $::env(ECO_INPUT_SHIFT) ps tighter, SS and FF,\
+puts $channel "func with the core inputs' budgets $::env(ECO_INPUT_SHIFT) ps tighter for setup and\
+  $::env(ECO_INPUT_HOLD_SHIFT) ps earlier for hold, SS and FF,\
   extraction for unchanged nets and placement estimates for the others"
 puts $channel [format "%-34s %10s %10s %10s" "" before "stems out" after]
 foreach name [list "setup worst slack at slow (ps)" "setup total negative slack" \
