@@ -426,3 +426,93 @@ counts the inputs' budgets as flat timing does. The FF ``shift`` session
 had not ended when this was written. Flat timing of the frozen top is
 therefore not met on this layout; the kit-update ECO, its sign-off and
 flat timing after it have not run to their end.
+
+The flat view in every round that closes flat timing
+----------------------------------------------------
+
+Commit 5887fa0 changes the rounds that repair hold for flat timing so that
+they judge both checks with the core inputs' budgets as flat timing counts
+them (``flow/pcu_top/flat_inputs.tcl``), not in the top's own view:
+
+- The flat timing's swap round (``eco_flat_swap``) sources
+  ``flat_inputs.tcl`` before ``flat_swaps_apply.tcl``, so a hold swap is
+  kept only where setup through the cell keeps its margin with the inputs'
+  maximum budgets 51 ps tighter (``TOP_FLAT_INPUT_SHIFT``). In the run
+  above, its 65 hold swaps to RVT on the ``bf_valid`` and ``env_ready``
+  stems were judged against 52 ps of setup in the top's own view and left
+  flat timing 13.4 ps short.
+- The same view counts the inputs' minimum budgets 10 ps before the
+  reference (``TOP_FLAT_INPUT_HOLD_SHIFT``), in ``eco_flat``, ``eco_push``
+  and ``eco_flat_swap``. At FF the flat reference lies earlier than the
+  top's: flat timing with the flow's extraction missed hold at FF by 3.7 ps
+  on ``bf_valid`` paths that the top's own view met with at least 3.6 ps
+  (the swap round's figure before its swaps), so it counted them at least
+  7.3 ps worse. The 10 ps rest on that one lower bound.
+- The kit-update ECO's closing stage (``kit_eco_close``, ``eco_fix.tcl``)
+  now runs in that view with the kit's shifts (48 ps and 10 ps), so its
+  hold cells keep the fix stage's 40 ps setup guard, and its repeaters mend
+  setup, as flat timing counts them; its swap round (``kit_eco_flat``),
+  which already judged setup so, takes the hold shift too.
+- Each of these sessions logs the register from which its budgets count
+  and that register's arrival at each corner (``FLW-952``,
+  ``flow/common/clock_reference.tcl``), and every flat timing session logs
+  its own, so that both shifts can be read off a run.
+
+None of these stages has run since; whether they close flat timing is
+decided by the runs that follow.
+
+An estimate at the tree stage
+-----------------------------
+
+On the top's ``4_cts.odb`` of the rebuild below (placement estimates, a
+scratch session, not a stage of the make files), the top's own reference
+register (``u_fanout_north/row_index[7]``) stood at 971.6 ps at SS and
+711.6 ps at FF. Taking each slice's registers at its ``clk`` pin's arrival
+plus the slice's own mean insertion (its views' ``.insertion`` files, 3,934
+registers a slice), the mean over all 32,726 registers came to 973.0 ps at
+SS and 668.3 ps at FF: 1.4 ps later at SS and 43.3 ps earlier at FF. The
+routed layouts measured later references at SS (about 50 ps, as above), so
+these estimates do not carry over to the routed top, and the 10 ps hold
+shift has not been checked against a measurement on the new layout. The
+first routed database of the rebuild gives that measurement (flat timing's
+logged reference against the top session's) before ``eco_flat`` runs.
+
+The third build from empty
+--------------------------
+
+The build folder did not come back in the next session. ``make
+top-eco-flat-swap`` started in an empty folder at 06:24 UTC on 31 December
+on commit e2d76cf. Commit 5887fa0 landed while the slice was being placed;
+of the slice's files it changes only ``eco_swap.tcl``, read by the slice's
+ECO stage after it landed, whose behaviour with one file of edits it keeps.
+The databases are therefore those of 5887fa0's make files:
+
+.. code-block:: text
+
+   slice stage                    elapsed (ORFS log, 4 threads)
+   synthesis                      3:03
+   floorplan, macros, taps, grid  1:56
+   placement                      8:09
+   clock tree                    13:00
+   global route                  14:25
+   detailed route              1:23:44
+   fill, merge, report            2:00
+   Vt swap ECO, fill, report      1:39 (and the ECO's own step)
+
+The slice's hand-off views for the top were written at 08:37 UTC, 8,000 s
+after the start. Beside the top's flow, the slice's kit-update ECO and its
+views took 1,270 s (08:39 to 09:00 UTC, four threads), and both sign-offs
+were run on the rebuilt slice (seven threads each):
+
+.. code-block:: text
+
+   signoff run signoff/pcu_slice.toml        SIGNOFF PASS pcu_slice: 29 passed (08:41 to 09:01 UTC)
+     setup_slack_ns=0.007788 hold_slack_ns=0.003427 power_mw=58.943 cell_area_um2=5096.6
+   make signoff-slice-eco                   SIGNOFF PASS pcu_slice_eco: 31 passed (09:01 to 09:25 UTC)
+     setup_slack_ns=0.003491 hold_slack_ns=0.001497 power_mw=59.09 cell_area_um2=5096.7
+
+``record`` passed in both, so every recorded figure of both states came out
+again. The first was started as ``signoff run -j 7 signoff/pcu_slice.toml
+--out build/signoff/slice``, the command of ``make signoff-slice`` without
+make, so that no second make stood over the slice's folder while the first
+was building the top.

@@ -28,7 +28,9 @@ the south centre. Supply wiring is hidden in both pictures.
 
 The top's RTL has changed after release 1.3, so the layouts and verdicts
 below are those of the release's top, not of the top that the make files
-build from this commit:
+build from this commit. The last top layout that finished and signed off
+is release 1.3's, laid out from commit 3e5dc62, and it has the defect named
+first below; no layout that carries the mend is signed off yet:
 
 - The sequencer lost a beat that was accepted in the cycle after a write
   that clears `CTRL.ENABLE` (its sample never came out). Commit 85a168a
@@ -44,33 +46,34 @@ build from this commit:
   +3.5 ps, hold +3.4 and +1.5 ps, 58.94 and 59.09 mW). The machine was
   then replaced again and the slice rebuilt from empty once more at commit
   8ece735: its kit-update ECO in 1,164 s, and both sign-offs SIGNOFF PASS
-  (29 and 31 checks) with the same figures.
-- The top is laid out again from commit 85a168a by the make files, from
-  synthesis through its ECO stages, in a build folder rebuilt from empty at
-  8ece735 (`runs/sequencer_enable.rst`). The flow routes with no
-  violation; the routing ECO, swap ECO, fix stage and flat swap round give
-  the figures of the earlier runs (flat swap round's view, with the core
-  inputs' budgets 51 ps tighter: -34.1 ps). The hold trim (`eco_trim`) does
-  not apply to this layout and is a variant outside the build. The paths
-  short in that view ran through hold buffers in series on the `bf_valid`
-  and `env_ready` stems, so a new stage, `eco_push`, takes 5 of them off
-  and puts 23 hold cells at the endpoints that need the delay (that view:
-  -34.1 to +1.6 ps, hold +3.4 ps). Flat timing with the flow's extraction
-  then met setup at SS and missed hold at FF by 3.7 ps on the `bf_valid`
-  paths, which the flat timing's swap round mended with 65 swaps to RVT
-  (top's own view: setup +9.3 ps, hold +6.5 ps). `make signoff-top` on that top (commit
-  293afe3, 4,862 s, 02:31 UTC on 31 December) passed every check but
-  `record` (SIGNOFF FAIL, 29 passed): its setup slack, +7.8 ps, lies more
-  than 2% of the period from the +57.3 ps recorded for release 1.3's top,
-  and `runs/signoff.csv` is not yet renewed for this layout (hold +6.5 ps,
-  482.94 mW, an estimate on the SRAMs' typical-only models; DRC, LVS,
-  routing and IR drop passed). Flat timing with sign-off's extraction then
-  missed setup at SS in `func` by 13.4 ps on 19 endpoints, the `bf_valid`
-  and `env_ready` paths again, slowed by the swap round's hold swaps to RVT
-  on their stems, which that round judges in the top's own view only.
-  The kit-update ECO of this top was started and had not finished when
-  this was written; until the top signs off in both states and passes
-  flat timing in both, no release carries the mend.
+  (29 and 31 checks) with the same figures, and once more at 5887fa0
+  (8,000 s to the views, the kit-update ECO and its views in 1,270 s, both
+  sign-offs SIGNOFF PASS with the recorded figures).
+- The top laid out from commit 85a168a by the make files, through its ECO
+  stages, passed every sign-off check at freeze but `record` (commit
+  293afe3, SIGNOFF FAIL with 29 passed: setup +7.8 ps against the +57.3 ps
+  recorded for release 1.3's top; hold +6.5 ps, 482.94 mW, an estimate),
+  and flat timing with sign-off's extraction missed setup at SS in `func`
+  by 13.4 ps on 19 endpoints from `bf_valid` and `env_ready`
+  (`runs/sequencer_enable.rst`). The flat timing's swap round had made 65
+  hold swaps to RVT on those inputs' stems, judging setup in the top's own
+  view, where the inputs' budgets count from a reference 51 ps earlier than
+  flat timing's at SS. Since commit 5887fa0 every round that repairs hold
+  for flat timing judges both checks as flat timing counts the inputs'
+  budgets (`flow/pcu_top/flat_inputs.tcl`: maximum budgets 51 ps tighter,
+  48 ps on the updated kit, and minimum budgets 10 ps early, since flat
+  timing counted hold at FF at least 7.3 ps worse): the hold push, the flat
+  timing's swap round, and on the updated kit the closing stage and its
+  swap round. None of these stages has run in that form yet, and the 10 ps
+  rest on one lower bound, not on a measurement of the new layout.
+- That layout's build folder went with the build machine. The make files of
+  5887fa0 are building it again from an empty folder: the slice came out
+  with its recorded figures (`signoff run` on it and on its kit-update ECO:
+  SIGNOFF PASS, 29 and 31 checks, `record` passed), and the top's flow
+  reached detailed routing with the figures of the earlier build (global
+  routing: -198.3 ps in the flow's mode, +10.1 ps hold). Until the top signs
+  off in both states and passes flat timing in both, no release carries the
+  mend.
 - `make signoff` now also runs the four-state reset, the scan shift through
   all 68 chains and the targets on the routed databases of both levels in
   both states, each with a failing case built from the same databases
@@ -323,6 +326,9 @@ Open:
   updated kit) has started with the hold buffers sorted by class
   (`runs/slice_hold_classes.rst`) and is deferred behind the sequencer's
   mend; nothing of it is built into the released states.
+- The top laid out from commit 85a168a (the sequencer's mend) is not yet
+  signed off in either state, nor closed in flat timing, and the plain
+  `make signoff` has not run whole on it (see "Since release 1.3").
 - `signoff/pending` is empty: no item of either level stands open there.
 
 ## Using it
