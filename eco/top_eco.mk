@@ -402,8 +402,7 @@ top-kit-eco-close: $(TOP_KIT_CLOSE_RESULTS)/6_final.gds
 # functional core inputs' budgets TOP_KIT_FLAT_INPUT_SHIFT ps tighter
 # (flow/pcu_top/flat_inputs.tcl), in that session alone. Swaps move no wire.
 # Their minimum budgets lie TOP_KIT_FLAT_INPUT_HOLD_SHIFT ps before the
-# reference, as at freeze (flow/pcu_top/eco.mk): the kit-update ECO keeps the
-# clock tree, so the references stand as they did.
+# reference, the margin of the frozen top's stages (flow/pcu_top/eco.mk).
 TOP_KIT_FLAT_VARIANT = kit_eco_flat
 TOP_KIT_FLAT_RESULTS = $(TOP_KIT_ECO_WORK)/results/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)
 TOP_KIT_FLAT_REPORTS = $(TOP_KIT_ECO_WORK)/reports/asap7/pcu_top/$(TOP_KIT_FLAT_VARIANT)

@@ -516,3 +516,32 @@ again. The first was started as ``signoff run -j 7 signoff/pcu_slice.toml
 --out build/signoff/slice``, the command of ``make signoff-slice`` without
 make, so that no second make stood over the slice's folder while the first
 was building the top.
+
+The top's flow ended its detailed routing with 0 violations after 2:10:11
+(eight threads, GDS at 11:36 UTC); the routing ECO then started. On that
+base route, with the flow's extraction, the clock references were logged in
+scratch sessions (``flow/common/clock_reference.tcl``; a top session with
+both corners, and ``scripts/flat_timing.tcl`` at SS and FF in ``func``,
+12:10 UTC):
+
+.. code-block:: text
+
+   top's own session   u_fanout_north/row_sample[52]   SS 819.7 ps   FF 527.4 ps  (mean of 1,254 registers 819.5 / 526.8)
+   flat, SS            g_slice[6].u_slice/u_line_store...slot_sample[6]   902.7 ps  (mean of 32,790)
+   flat, FF            g_slice[1].u_slice/u_filter.u_reduce.pair_carry[18]  567.2 ps
+
+So on the base route the flat reference lies 83.0 ps later at SS and
+39.8 ps later at FF. The later reference at FF makes input hold better
+flat, not worse, so it does not explain the 3.7 ps hold miss at FF of the
+earlier build, whose cause is not known; the hold shift of commit 5887fa0
+stands as a margin for it, not as a measured shift. The SS shift on the
+base route is 32 ps more than ``TOP_FLAT_INPUT_SHIFT`` (51 ps, measured on
+the fix stage of an earlier layout); whether it stays so after the routing
+ECO's route of every net is to be read from the same lines on its
+database before ``eco_flat`` runs. Those flat sessions, on the base route
+before any ECO stage, missed at SS (setup -115.2 ps, hold -4.7 ps) and at
+FF (hold -25.9 ps), as the base route did in the earlier build.
+
+CI (``.ci/run`` on a clean clone of commit afd3232 with an empty HOME, at
+nice 10 beside the top's detailed routing and routing ECO, load average 12)
+passed in 1,529 s.

@@ -306,14 +306,15 @@ $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.v $(TOP_FIX_RESULTS)/6
 # timing meets by 9.1 ps. The Vt swaps of eco_swap.tcl here judge the
 # functional core inputs' budgets TOP_FLAT_INPUT_SHIFT ps tighter
 # (flow/pcu_top/flat_inputs.tcl), in that session alone; swaps move no wire.
-# At FF the flat reference lies earlier instead: on the hold push's route of
-# the top laid out from commit 85a168a, flat timing with the flow's extraction
-# missed hold at FF by 3.7 ps on bf_valid paths that the top's own timing met
-# with at least 3.6 ps, so flat timing counted them at least 7.3 ps worse. The
-# same sessions therefore count the minimum budgets TOP_FLAT_INPUT_HOLD_SHIFT
-# ps before the reference, and so do the hold push and the flat timing's swap
-# round below. Each session logs its reference pin and arrivals (FLW-952), and
-# flat timing logs its own, so that both shifts can be read off a run.
+# At FF, on the hold push's route of the top laid out from commit 85a168a,
+# flat timing with the flow's extraction missed hold by 3.7 ps on bf_valid
+# paths that the top's own timing met with at least 3.6 ps, although on that
+# layout's base route the flat reference lay 39.8 ps later than the top's at
+# FF; the cause of the gap is not known. The same sessions therefore count
+# the minimum budgets TOP_FLAT_INPUT_HOLD_SHIFT ps before the reference, as
+# a margin, and so do the hold push and the flat timing's swap round below.
+# Each session logs its reference pin and arrivals (FLW-952), and flat timing
+# logs its own, so that both shifts can be read off a run.
 TOP_FLAT_VARIANT = eco_flat
 TOP_FLAT_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/$(TOP_FLAT_VARIANT)
 TOP_FLAT_REPORTS = $(TOP_WORK)/reports/asap7/pcu_top/$(TOP_FLAT_VARIANT)

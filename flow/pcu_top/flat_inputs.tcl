@@ -5,16 +5,18 @@
 # which sees the slices' registers too, counts it from one near their common
 # mean. At SS that lies later (47.3 ps on the kit-update ECO's closing stage,
 # 932.4 against 885.1 ps), so an input path that the top meets with less than
-# that to spare misses setup flat. At FF the slices' trees, made mostly of
-# cells, shrink more than the top's trunk, made mostly of wire, and the flat
-# reference lies earlier: on the hold push's route of the top laid out from
-# commit 85a168a, flat timing with the flow's extraction missed hold at FF by
-# 3.7 ps on bf_valid paths that the top's own timing met with at least 3.6 ps.
+# that to spare misses setup flat. At FF, on the hold push's route of the top
+# laid out from commit 85a168a, flat timing with the flow's extraction missed
+# hold by 3.7 ps on bf_valid paths that the top's own timing met with at
+# least 3.6 ps. The reference does not explain that gap: on the base route of
+# the same layout the flat reference lay 39.8 ps later than the top's at FF,
+# not earlier. Its cause is not known, so the minimum budgets are counted
+# early by a margin.
 #
 # Sourced after the constraints (ECO_EDITS_TCL), this sets the functional core
 # inputs' maximum budgets ECO_INPUT_SHIFT ps tighter and their minimum budgets
 # ECO_INPUT_HOLD_SHIFT ps earlier than the reference, so that the round judges
-# setup and hold at those inputs as flat timing does. Delays cannot differ by
+# setup as flat timing does and hold with that margin. Delays cannot differ by
 # corner, so the earlier minimum holds at SS too, where hold at the inputs has
 # tens of ps to spare. Only this session sees it; the constraints stay as they
 # are. The reference pin and its arrivals go to the log
