@@ -64,8 +64,11 @@ first below; no layout that carries the mend is signed off yet:
   48 ps on the updated kit, and minimum budgets 10 ps early, since flat
   timing counted hold at FF at least 7.3 ps worse): the hold push, the flat
   timing's swap round, and on the updated kit the closing stage and its
-  swap round. None of these stages has run in that form yet, and the 10 ps
-  rest on one lower bound, not on a measurement of the new layout.
+  swap round. None of these stages has run in that form yet. The 10 ps are
+  a margin, not a measured shift: on the new layout's base route the flat
+  reference lies 83.0 ps later at SS and 39.8 ps later at FF than the
+  top's own, so the earlier FF hold gap has a cause not yet known
+  (`runs/sequencer_enable.rst`).
 - That layout's build folder went with the build machine. The make files of
   5887fa0 are building it again from an empty folder: the slice came out
   with its recorded figures (`signoff run` on it and on its kit-update ECO:
